@@ -1,0 +1,389 @@
+Crux-EBC interface
+==================
+
+Crux-EBC codes 32x32 code-blocks of quantized wavelet coefficients with the
+JPEG 2000 block coder and returns one codeword segment for every coding pass.
+This document gives everything that is seen at the ports and registers. It is
+the reference for the testbench and for the integration of the block.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` except the ring and scan ports. The pin
+order on each edge is the order of this table, top to bottom on the west and
+east edges, and bit 0 first from west to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - core reset, active low, asynchronous at the port
+   * - ``in_valid``, ``in_last``
+     - in
+     - 1
+     - west
+     - intake beat valid, last beat of a block
+   * - ``in_band``
+     - in
+     - 2
+     - west
+     - subband of the block (0 LL, 1 HL, 2 LH, 3 HH), read on the first beat
+   * - ``in_data``
+     - in
+     - 64
+     - west
+     - one stripe column, row 0 in bits 15:0
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - intake can take a beat
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - ring reset, active low, asynchronous at the port
+   * - ``ring_in_valid``, ``ring_in_sof``
+     - in
+     - 1
+     - west
+     - ring beat valid, first beat of a frame
+   * - ``ring_in_data``
+     - in
+     - 16
+     - west
+     - ring beat
+   * - ``ring_out_valid``, ``ring_out_sof``
+     - out
+     - 1
+     - west
+     - ring beat valid, first beat of a frame
+   * - ``ring_out_data``
+     - out
+     - 16
+     - west
+     - ring beat
+   * - ``scan_clk0`` to ``scan_clk3``
+     - in
+     - 1
+     - west
+     - shift clocks of scan groups 0 to 3
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - west
+     - scan enable, test mode (both 0 in functional use)
+   * - ``scan_in``
+     - in
+     - 32
+     - west
+     - scan chain inputs, chain c in bit c
+   * - ``out_valid``, ``out_last``
+     - out
+     - 1
+     - east
+     - codestream beat valid, last beat of a segment
+   * - ``out_data``
+     - out
+     - 64
+     - east
+     - eight segment bytes, the first in bits 7:0
+   * - ``out_lane``
+     - out
+     - 2
+     - east
+     - lane that coded the beat
+   * - ``out_plane``
+     - out
+     - 4
+     - east
+     - bit-plane of the segment, 14 is the most significant
+   * - ``out_pass``
+     - out
+     - 2
+     - east
+     - 0 SPP, 1 MRP, 2 CUP, 3 all-zero block
+   * - ``out_length``
+     - out
+     - 16
+     - east
+     - segment length in bytes, on the last beat, 0 on other beats
+   * - ``out_ready``
+     - in
+     - 1
+     - east
+     - the packetizer takes the beat
+   * - ``scan_out``
+     - out
+     - 32
+     - east
+     - scan chain outputs, chain c in bit c
+   * - ``ft_in``
+     - in
+     - 265
+     - north
+     - video bus from the ingest block
+   * - ``ft_out``
+     - out
+     - 265
+     - south
+     - video bus to the wavelet engine, two ``clk`` cycles after ``ft_in``
+
+Both valid/ready ports follow the usual rule: a beat moves in a cycle in which
+valid and ready are both 1, and a source that raises valid keeps the beat and
+valid unchanged until it moves. The block may lower ``in_ready`` at any time.
+
+Intake
+------
+
+A code-block is 256 beats. Beat ``32*s + c`` carries column ``c`` of stripe
+``s``, that is rows ``4*s`` to ``4*s+3`` of column ``c``, with row ``4*s`` in
+bits 15:0 and row ``4*s+3`` in bits 63:48. Each coefficient is 16 bits of sign
+and magnitude: bit 15 is the sign (1 negative) and bits 14:0 the magnitude.
+``in_band`` is read on the first beat of a block and ignored on the others.
+
+Blocks are framed by count. ``in_last`` must be 1 on beat 255 and 0 on every
+other beat. A mismatch sets the sticky ``frame_error`` flag in ``STATUS`` and
+changes nothing else: the block still ends after its 256th beat.
+
+Block ``n`` after reset goes to lane ``n mod LANES``. ``in_ready`` is 0 while
+the core is in reset, while ``CONTROL.hold`` is 1, and while the lane of the
+next block has no free buffer bank. Each lane has two banks, so a lane can
+hold the block it codes and one more.
+
+Codestream
+----------
+
+Every block gives one codeword segment for each coding pass. A block whose
+largest magnitude has its top bit in plane ``P`` has ``N = P + 1`` coded
+planes: plane ``P`` has a cleanup pass only, and each plane below it has a
+significance propagation pass (SPP), a magnitude refinement pass (MRP) and a
+cleanup pass (CUP). The block therefore gives ``N`` CUP segments and ``N - 1``
+SPP and MRP segments, each tagged with its plane and pass. The coding rules
+are those of the specification, section Coding.
+
+A segment of ``L`` bytes leaves as ``max(1, ceil(L/8))`` beats. Byte ``k``
+of the segment is in bits ``8*(k mod 8)+7`` to ``8*(k mod 8)`` of beat
+``floor(k/8)``. Unused bytes of the last beat are 0. ``out_length`` is ``L``
+on the last beat and 0 on every other beat. An empty segment (``L = 0``, for
+example a raw pass with no bits) still leaves as one beat with ``out_last``
+at 1 and ``out_length`` at 0.
+
+A block whose coefficients are all zero has no coded plane. It gives exactly
+one beat with ``out_pass`` at 3, ``out_plane`` at 0, ``out_length`` at 0,
+``out_last`` at 1 and ``out_data`` at 0, so that the packetizer sees every
+block.
+
+Order of beats
+~~~~~~~~~~~~~~
+
+Beats of up to ``3 * LANES`` segment streams share the port. The order
+rules are:
+
+- The beats of one segment leave in order.
+- Within one lane and pass, segments leave in coding order, plane ``P``
+  first, and never interleave.
+- Within one lane, every beat of block ``n`` leaves before any beat of block
+  ``n + LANES``. The packetizer can therefore map beats to blocks from
+  ``out_lane`` alone.
+- Between the three passes of one lane, and between lanes, the order is free.
+  Beats of different passes and lanes can interleave beat by beat.
+
+When several streams have a beat ready, the port serves them round-robin, one
+beat per cycle, so no stream waits for more than ``3 * LANES - 1`` other beats.
+This is a property of the implementation and the packetizer must not rely on
+any particular interleaving.
+
+Register ring
+-------------
+
+The ring carries frames of three 16-bit beats. ``ring_in_sof`` is 1 on the
+first beat. Beats of a frame can be separated by idle cycles. A beat with
+``ring_in_sof`` at 1 always starts a new frame, and a frame that was cut short
+by it is dropped. Beats with ``ring_in_sof`` at 0 outside a frame are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:12
+     - hop count
+   * - 0
+     - 11
+     - write (1) or read (0)
+   * - 0
+     - 10
+     - done, set by the node that performed the access
+   * - 0
+     - 9
+     - error, set with done when the access was refused
+   * - 0
+     - 8
+     - reserved, 0
+   * - 0
+     - 7:0
+     - register address
+   * - 1
+     - 15:0
+     - data bits 31:16
+   * - 2
+     - 15:0
+     - data bits 15:0
+
+A node forwards a frame only after it has received all three beats, and then
+sends the three beats on consecutive ``ring_clk`` cycles.
+
+- A frame with done at 1 is forwarded unchanged.
+- A frame with done at 0 and a hop count above 0 is forwarded with the hop
+  count decremented.
+- A frame with done at 0 and a hop count of 0 is for this node. The node
+  performs the access and forwards the frame with done at 1. A read returns
+  the register in the data beats. A write forwards the written data. A refused
+  access sets error and leaves the data beats as received.
+
+The ring carries one frame at a time: the controller sends the next frame only
+after the previous one has come back. A frame that arrives while the node still
+holds one is dropped. The node forwards a frame within 24 ``ring_clk`` cycles
+of its last beat.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide and addressed by word. Access to an address not
+listed, and a write to a read-only register, is refused with the error flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - R
+     - ring
+     - ``0xEBC0_0n01``
+     - block identity, ``n`` is ``LANES``
+   * - 0x01
+     - ``RING_STATUS``
+     - R
+     - ring
+     - 1 while the core is seen in reset
+     - bit 0: core in reset, as seen by the node
+   * - 0x10
+     - ``CONTROL``
+     - RW
+     - core
+     - 0
+     - bit 0 ``hold``: 1 holds ``in_ready`` at 0. Bit 1 ``clear``: writing 1
+       clears ``STATUS.frame_error`` and the three counters, and reads 0.
+   * - 0x11
+     - ``STATUS``
+     - R
+     - core
+     - 0
+     - bits 3:0: lane busy (a lane holds a block that has not fully left).
+       Bit 8: ``frame_error``, sticky.
+   * - 0x12
+     - ``BLOCKS_IN``
+     - R
+     - core
+     - 0
+     - blocks whose last intake beat was taken, modulo 2^32
+   * - 0x13
+     - ``BLOCKS_OUT``
+     - R
+     - core
+     - 0
+     - blocks whose last beat has left the codestream port, modulo 2^32
+   * - 0x14
+     - ``STALL_CYCLES``
+     - R
+     - core
+     - 0
+     - cycles with ``out_valid`` at 1 and ``out_ready`` at 0, modulo 2^32
+   * - 0x15
+     - ``SCRATCH``
+     - RW
+     - core
+     - 0
+     - free for software
+
+A read of a core register returns its value in the core cycle in which the
+request reaches the core. A write takes effect in that cycle. An event that
+meets a ``CONTROL.clear`` write in the same core cycle is not counted, and a
+frame error that meets it leaves ``frame_error`` at 0.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port, and each is
+synchronized into its own clock. A reset takes effect two edges of its clock
+after the reset input falls and ends two to three edges after it rises.
+
+Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
+
+- ``in_ready`` and ``out_valid`` are 0 from the third ``clk`` edge after
+  ``rst_n`` falls until reset ends. No transfer is taken or offered.
+- Every block that was taken, coded or sent is dropped. After reset the
+  next block goes to lane 0 and the first beat that leaves is its first beat.
+- Core registers return to their reset values.
+- The ring keeps working. ``ID`` and ``RING_STATUS`` answer as usual. A frame
+  for a core register is answered with done and error, and is not performed,
+  while the node sees the core in reset. The node sees it at most 4
+  ``ring_clk`` cycles after the core enters reset and until at most 4
+  ``ring_clk`` cycles after it leaves. A core-register access that was in
+  flight when the core reset came is answered with error and is never
+  performed later.
+
+Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
+
+- The node accepts and forwards nothing, and ``ring_out_valid`` is 0. A frame
+  that it held is dropped.
+- Coding goes on. Core registers keep their values, except that a
+  core-register write that had not yet reached the core is never performed.
+  A write that had reached the core stays done.
+
+After either reset ends, the first transfer on each port is taken normally.
+``ft_out`` carries no reset and follows ``ft_in`` in every mode.
+
+Throughput
+----------
+
+A lane codes a 12-plane block of the natural-image workload in at most 6,500
+cycles, so four lanes take 0.63 samples per cycle. The specification gives
+the workload and the way the testbench measures it.
+
+Scan
+----
+
+In test mode (``test_mode`` at 1) each scan group runs on its own shift clock,
+``scan_clk0`` to ``scan_clk3``, and the ring node is in group 0. With
+``scan_en`` at 1 the 32 chains shift one bit per rising edge of their group's
+clock. Chains 8g to 8g+7 belong to group g. The tester drives the four clocks
+at 200 MHz with rising edges at 0, 1.25, 2.5 and 3.75 ns of each 5 ns period.
+A chain's output bit can change on its group's rising edge only.

@@ -1,0 +1,338 @@
+Crux-EBC specification
+======================
+
+Crux-EBC is the tier-1 entropy coder of one 2160p30 4:2:0 channel of a
+broadcast video-over-IP encoder. It takes quantized wavelet coefficients one
+stripe column at a time, codes each 32x32 code-block with the EBCOT bit-plane
+coder and the MQ arithmetic coder, and sends the codeword segments to the
+packetizer. The SoC carries four copies. The block is one flat level,
+``crux_ebc``, in ASAP7, with a core clock of 850 MHz (1.176 ns) at SS, 0.63 V
+and 100 C.
+
+The ports, the codestream format, the registers and the reset behaviour are in
+the interface document. This document gives the coding rules, the units and
+the way they work together, the clocks, the scan structure, the floorplan and
+the power plan.
+
+Coding
+------
+
+The coding is that of ISO/IEC 15444-1 (JPEG 2000 Part 1), Annex C (arithmetic
+entropy coding) and Annex D (coefficient bit modelling), with these code-block
+style options fixed:
+
+- vertically causal context formation (D.7),
+- selective arithmetic coding bypass (D.6),
+- reset of context probabilities on each coding pass boundary (D.4),
+- termination on each coding pass (D.4).
+
+Segmentation symbols and predictable termination are not used.
+
+Planes and passes
+~~~~~~~~~~~~~~~~~
+
+A coefficient has a sign bit and a 15-bit magnitude, so bit-planes run from 14
+down to 0. Let ``P`` be the highest plane in which any magnitude of the block
+has a 1. The block has ``N = P + 1`` coded planes and ``14 - P`` leading
+all-zero planes, which are not coded. An all-zero block has no coded plane.
+
+Passes are coded in the order of the standard: the cleanup pass (CUP) of plane
+``P``, then for each plane ``p`` from ``P - 1`` down to 0 the significance
+propagation pass (SPP), the magnitude refinement pass (MRP) and the CUP.
+Every pass is terminated and gives its own codeword segment. With bypass, the
+SPP and MRP of planes ``p <= P - 4`` (the fifth coded plane and below) are
+raw-coded. Every other pass, and every CUP, is MQ-coded.
+
+Within a pass, the block is scanned stripe by stripe (stripes of four rows, top
+first), within a stripe column by column (left first), and within a column row
+by row (top first).
+
+Contexts
+~~~~~~~~
+
+Context labels follow the standard and are numbered as in this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Labels
+     - Use
+     - Initial state
+   * - 0 to 8
+     - zero coding, Table D.1, by subband
+     - label 0 state 4, others 0
+   * - 9 to 13
+     - sign coding, Table D.3, with its XOR bit
+     - 0
+   * - 14 to 16
+     - magnitude refinement, Table D.4
+     - 0
+   * - 17
+     - run length
+     - 3
+   * - 18
+     - uniform
+     - 46
+
+Each pass has its own coder, and the coder's states are set to the initial
+states at the start of every pass. The SPP coder uses labels 0 to 13, the MRP
+coder 14 to 16 and the CUP coder 0 to 13, 17 and 18. The subband of the block
+(``in_band``) selects the zero-coding table: LL and LH use Table D.1 as written,
+HL swaps the horizontal and vertical sums, and HH uses the diagonal form.
+
+A neighbour outside the code-block is insignificant. With the vertically causal
+option, the three neighbours in the first row of the next stripe are taken as
+insignificant when a sample in the last row of a stripe is coded, in zero,
+sign and refinement contexts alike.
+
+Significance follows the serial order of the passes. For a sample coded in the
+SPP of plane ``p``, a neighbour is significant if it became significant in an
+earlier plane, or earlier in this SPP in scan order. For the MRP of plane
+``p`` a neighbour is significant if it became significant in an earlier plane
+or anywhere in this SPP. For the CUP a neighbour is significant if it became
+significant in an earlier plane, anywhere in this SPP, or earlier in this CUP
+in scan order. In particular, significance gained in the CUP of plane ``p`` is
+never seen by the SPP or MRP of plane ``p``.
+
+Run-length coding in the CUP applies to a column whose four samples are all
+insignificant, were not coded in this plane's SPP, and have zero-coding context
+0. One run-length decision (label 17) tells whether any of the four has a 1 in
+this plane. If one has, two uniform decisions (label 18) give its row, most
+significant bit first, then its sign is coded, and the rows below it are coded
+normally. A CUP column can therefore give ten decisions: run length, two
+uniform, a sign, then significance and sign for three rows. An SPP column can
+give eight and an MRP column four.
+
+MQ coder and termination
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MQ coder is the encoder of Annex C (INITENC, ENCODE with CODEMPS and
+CODELPS, RENORME, BYTEOUT), with the probability estimation table of Table C.2.
+At the start of a pass the coder runs INITENC with an empty buffer, so the byte
+before the segment counts as 0 and is never sent. At the end of the pass it
+runs FLUSH (C.2.9): SETBITS, two shifts each followed by BYTEOUT, and the final
+byte is dropped if it is 0xFF. The segment is every byte written from the first
+byte after the start up to this point.
+
+Raw coding
+~~~~~~~~~~
+
+A raw pass codes the same decisions as the arithmetic pass would, in the same
+order: the significance bit of each sample that the pass visits and, when it
+becomes significant, its sign bit (1 for negative) in the SPP, and the
+refinement bit in the MRP. Bits are packed into bytes, the first bit in the
+most significant position. After a byte of 0xFF, the next byte carries only
+seven bits and its most significant bit is 0. At the end of the pass a partly
+filled byte is completed with 0 bits and sent, and then a final byte of 0xFF,
+if there is one, is dropped. A raw pass with no decisions gives an empty
+segment.
+
+Units
+-----
+
+A code-block enters on the west edge, is written into one lane's buffer, is
+coded by that lane and leaves on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Clock group
+   * - intake
+     - ``ebc_intake``
+     - 1
+     - 2
+   * - lane (buffers, plane state, context formation, three pass engines)
+     - ``ebc_lane``
+     - ``LANES``
+     - lane ``l`` in group ``l``
+   * - output assembler
+     - ``ebc_output``
+     - 1
+     - 1
+   * - register ring node and core registers
+     - ``ebc_ring_node``, ``ebc_registers``
+     - 1
+     - 0
+   * - feedthrough
+     - ``ebc_feedthrough``
+     - 1
+     - split to balance the groups
+
+Intake
+~~~~~~
+
+The intake registers the port, counts beats, ORs the magnitudes of the block to
+find ``P``, and writes each beat into the free bank of the lane that the
+round-robin order names, one word per cycle at address ``32*s + c``. After the
+last beat it sends the lane a block descriptor: the bank, the number of coded
+planes ``N`` (0 to 15) and the subband. The write bus and the descriptor are
+registered in the intake and again at the lane, because the bus crosses the
+centre of the floorplan. The intake keeps two bank flags for each lane. It sets
+one when it starts a block for that lane and the lane clears it with
+``bank_release`` when it has finished with the bank. ``in_ready`` is a register
+and is computed a cycle ahead from these flags, ``CONTROL.hold`` and reset.
+
+Lane
+~~~~
+
+A lane holds two ``fakeram_256x64`` lane buffers, used ping-pong, and one
+``fakeregfile_128x64`` plane-state file. It codes one block at a time, in the
+order its descriptors arrive. It starts a block only after every segment of
+the previous block has left the lane, which gives the block order of the
+interface. An all-zero block skips the sweep and gives its one marker beat
+through the CUP engine.
+
+Context formation
+~~~~~~~~~~~~~~~~~
+
+The context formation sweeps the block once for every coded plane, one stripe
+column per cycle and all three passes in the same sweep. The SPP works on
+column ``j`` and the MRP and CUP on column ``j - 1``, because they need the SPP
+outcome of their right neighbour. Stripes follow one another without a gap:
+while the SPP is on column 0 of stripe ``s + 1``, the MRP and CUP finish column
+31 of stripe ``s``.
+
+Within one cycle the four rows of the SPP column resolve significance from top
+to bottom, because a sample can become significant from the one above it in the
+same cycle. The next column needs the result as its left neighbour. The CUP
+column step works the same way. Context labels and the record assembly are
+registered after the column step.
+
+The plane state holds, for each sample, its significance, whether it has been
+refined, and its sign once significant. A word of the plane-state file holds
+two stripe columns. The file output is registered, so data for an address
+presented in cycle ``c`` is used in cycle ``c + 2``. The address for column
+``j + 1`` is therefore presented while the SPP is on column ``j - 2``, and the
+address and the output register stall with the sweep. The state of a column is
+written about five columns behind the sweep, so reads and writes never meet on
+one word, also across stripe and plane wraps. In the first coded plane the read
+data is ignored and taken as zero, so the file needs no clearing between
+blocks.
+
+The bottom row of the stripe above is kept in a 32-entry register line.
+Significance gained in this plane's CUP is carried as a separate flag in the
+left-column registers and in that line, and is masked out of the SPP and MRP
+neighbour terms (significance and sign).
+
+Column records
+~~~~~~~~~~~~~~
+
+For every column of every stripe of a plane, each pass that exists in that
+plane gets one column record. A record lists the pass's decisions for the
+column in coding order, packed from slot 0, with their count. The first coded
+plane has CUP records only. A record has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``count``
+     - 4
+     - number of decisions, 0 to ``SLOTS``
+   * - ``context``
+     - 5 per slot
+     - context label, 0 to 18; not used in a raw pass
+   * - ``decision``
+     - 1 per slot
+     - the bit to code; for a sign, the sign XOR the XOR bit of Table D.3,
+       and in a raw pass the sign itself
+   * - ``raw``
+     - 1
+     - the pass is raw-coded
+   * - ``last``
+     - 1
+     - last record of the pass: the engine terminates the segment after it
+   * - ``plane``
+     - 4
+     - bit-plane
+   * - ``empty_block``
+     - 1
+     - CUP only: the block is all zero; with ``count`` 0 and ``last`` 1, the
+       engine sends the marker beat of the interface
+
+``SLOTS`` is 8 for the SPP, 4 for the MRP and 10 for the CUP. Each pass has a
+four-entry record queue at the input of its engine. The sweep stalls only when
+one of the three queues is full.
+
+Pass engine
+~~~~~~~~~~~
+
+Each lane has three pass engines, one for each pass. An engine takes column
+records from its queue and codes them.
+
+- A serializer turns an arithmetic record into decisions, one per cycle. An
+  empty record takes no coding cycle.
+- The MQ coder codes one decision per cycle. It holds its own context states in
+  flip-flops (14 for the SPP, 3 for the MRP, 16 for the CUP), sets them to the
+  initial states at the start of each pass and terminates each pass.
+- The raw packer takes a whole raw record in one cycle, up to eight bits, and
+  stuffs a 0 bit after each 0xFF byte.
+- Bytes are packed into 64-bit segment words, the first byte in bits 7:0, and
+  each word goes into a two-entry segment queue, which is the engine's output.
+  A segment word carries ``last``, the segment length on the last word, the
+  plane and the pass.
+
+Three loops must close in one cycle and cannot be pipelined away.
+
+1. MQ context loop. The engine reads the context state, looks up Qe, updates A
+   and writes the new state back in one cycle, so back-to-back decisions in one
+   context see the new state. The Qe table also stores the shift count of each
+   state.
+2. Column step. The four rows of a column resolve significance from top to
+   bottom in one cycle.
+3. C register and byte-out. One decision can shift C by up to 15 bits and emit
+   up to three bytes, and a stuffed bit after 0xFF changes CT, so C, CT and the
+   byte-out state form a loop. Carry resolution and the 64-bit packing follow
+   it.
+
+Output assembler
+~~~~~~~~~~~~~~~~
+
+The output assembler takes one beat per cycle from the ``3 * LANES`` segment
+queues, round-robin over the queues that have a word, and tags it with lane,
+plane and pass. Its output is a two-entry queue at the port, so ``out_ready``
+only reaches local state and the beat fields are registers.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node runs on ``ring_clk``. Core registers are reached through a four-phase
+request and acknowledge handshake with two-flop synchronizers in each
+direction. The request holds write, address and data stable, and the
+acknowledge holds the read data stable. Each domain's in-reset state crosses
+to the other as a synchronized level. Both ends of the handshake stay in reset
+until both sides have seen the reset, so a transfer that a reset cut off is
+never completed afterwards. While the node sees the core in reset it answers
+core-register frames with the error flag.
+
+Feedthrough
+~~~~~~~~~~~
+
+The ingest block's 265-bit bus passes through exactly two flop stages, with no
+reset and no enable. The first stage sits under the north pins and the second
+above the south pins. The bits are split among the four scan groups to even out
+their flop counts.
+
+Throughput
+----------
+
+A plane takes 256 sweep cycles plus a pipeline fill and the pass terminations,
+about 25 cycles. A block with 12 coded planes therefore needs about 3,400
+cycles when no queue fills, against the 6,500 allowed. The remaining cycles
+cover stalls of the MQ-coded passes in the top four planes, where one engine
+codes one decision per cycle and a CUP column can give up to ten decisions.
+With four lanes, 4 x 1,024 samples per 6,500 cycles is 0.63 samples per cycle.
+
+The natural-image workload is a set of generated code-blocks whose coefficients
+follow a Laplacian distribution for each subband, with the largest magnitude in
+plane 11, so that exactly 12 planes are coded. The testbench prints
+``FIGURE block_cycles`` (the most cycles any lane takes for one block, measured
+between the last beats of consecutive blocks of that lane while the lane never
+waits for input or output), ``FIGURE samples_per_kcycle`` (samples coded by
+the array per 1,000 cycles in steady state, counted from when every lane has
+started its first block) and ``FIGURE lanes``.
