@@ -62,7 +62,14 @@ def place(values, row, column, value):
 # from plane 14 uses label 16, one significant from plane 13 label 15, and bit
 # 12 is free, so any sequence of (15 or 16, bit) can be coded there. We drive
 # label 16 up to state 45 (Qe 0x0001) with label 15 steering the interval, then
-# wait for CT = 1 right after a 0xFF byte and code an LPS in label 16.
+# wait for CT = 1 right after a 0xFF byte and code an LPS in label 16. With the
+# fixed seeds this is directed block 4, decision 324 of the plane 12 MRP (row 8,
+# column 17): C shifts 15 bits, with a stuffed byte-out after shift 1 and a
+# plain one after shift 8.
+#
+# Three byte-outs in one decision cannot happen. The byte after 0xFF is at
+# most 0x8F, so two 7-bit byte-outs never follow each other, and 15 shifts
+# from CT = 1 would need two of them.
 
 TARGET = 16
 HELPER = 15
