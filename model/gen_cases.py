@@ -72,7 +72,7 @@ def place(values, row, column, value):
 # from CT = 1 would need two of them.
 
 TARGET = 16
-HELPER = 15
+STEERING = 15
 
 
 def renormalized(interval):
@@ -81,23 +81,23 @@ def renormalized(interval):
     return interval
 
 
-def interval_moves(interval, helper_state, target_qe):
+def interval_moves(interval, steering_state, target_qe):
     moves = []
     if interval - target_qe >= 0x8000:
-        moves.append(((TARGET, 0), interval - target_qe, helper_state))
-    qe, next_mps, next_lps, _ = model.QE_TABLE[helper_state]
+        moves.append(((TARGET, 0), interval - target_qe, steering_state))
+    qe, next_mps, next_lps, _ = model.QE_TABLE[steering_state]
     rest = interval - qe
     if rest & 0x8000:
-        moves.append(((HELPER, 0), rest, helper_state))
+        moves.append(((STEERING, 0), rest, steering_state))
     else:
-        moves.append(((HELPER, 0), renormalized(max(rest, qe)), next_mps))
-    moves.append(((HELPER, 1), renormalized(min(rest, qe)), next_lps))
+        moves.append(((STEERING, 0), renormalized(max(rest, qe)), next_mps))
+    moves.append(((STEERING, 1), renormalized(min(rest, qe)), next_lps))
     return moves
 
 
-def shortest_climb(interval, helper_state, target_qe):
+def shortest_climb(interval, steering_state, target_qe):
     """Fewest (label, is_lps) moves until an MPS of the target renormalizes."""
-    start = (interval, helper_state)
+    start = (interval, steering_state)
     previous = {start: None}
     queue = collections.deque([start])
     while queue:
@@ -127,7 +127,7 @@ def r11_decisions():
     prefix = []
     while encoder.index[TARGET] != 45:
         qe = model.QE_TABLE[encoder.index[TARGET]][0]
-        for context, lps in shortest_climb(encoder.a, encoder.index[HELPER], qe):
+        for context, lps in shortest_climb(encoder.a, encoder.index[STEERING], qe):
             code_move(encoder, prefix, context, lps)
 
     # Random steering from here, seed by seed, until CT is 1 right after a 0xFF byte
@@ -141,9 +141,9 @@ def r11_decisions():
                 return decisions
             draw = rng.random()
             if draw < 0.6:
-                code_move(trial, decisions, HELPER, 0)
+                code_move(trial, decisions, STEERING, 0)
             elif draw < 0.8:
-                code_move(trial, decisions, HELPER, 1)
+                code_move(trial, decisions, STEERING, 1)
             else:
                 code_move(trial, decisions, TARGET, 0)
     raise RuntimeError("no R11 sequence found")
@@ -152,7 +152,7 @@ def r11_decisions():
 def r11_block(rng):
     decisions = r11_decisions()
     while len(decisions) < AREA:
-        decisions.append((rng.choice((TARGET, HELPER)), rng.randrange(2)))
+        decisions.append((rng.choice((TARGET, STEERING)), rng.randrange(2)))
     values = [0] * AREA
     for index, (context, bit) in enumerate(decisions):
         stripe, rest = divmod(index, 4 * model.SIZE)
