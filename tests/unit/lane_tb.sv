@@ -302,20 +302,50 @@ module lane_tb;
     end
   end
 
-  // Run
-  initial begin
+  // Run. With +reset_at=N the lane is reset in mid-traffic at cycle N, and
+  // every block is sent again from the first cycle after the reset.
+  int reset_at;
+
+  task automatic send_all();
     int next_bank;
+    next_bank = 0;
+    for (int b = 0; b < block_count; b++) begin
+      send_block(b, next_bank);
+      next_bank = 1 - next_bank;
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
     repeat (5) @(negedge clk);
     reset = 1'b0;
-    @(negedge clk);
-    next_bank = 0;
+    if (reset_at > 0) begin
+      fork
+        send_all();
+        repeat (reset_at) @(negedge clk);
+      join_any
+      disable fork;
+      write_valid = 1'b0;
+      block_valid = 1'b0;
+      reset = 1'b1;
+      repeat (3) @(negedge clk);
+      $display("reset at cycle %0d with %0d blocks done", cycle, done_blocks);
+      record_pointer = '{1, 1, 1};
+      records_seen = '{0, 0, 0};
+      segment_pointer = '{1, 1, 1};
+      segment_word = '{0, 0, 0};
+      done_blocks = 0;
+      sweep_cycles = 0;
+      stalls = '{0, 0, 0};
+      start_cycle.delete();
+      release_order.delete();
+      bank_busy = 2'b00;
+      reset = 1'b0;
+    end else begin
+      @(negedge clk);
+    end
     fork
-      begin
-        for (int b = 0; b < block_count; b++) begin
-          send_block(b, next_bank);
-          next_bank = 1 - next_bank;
-        end
-      end
+      send_all();
       begin
         int timeout;
         timeout = 0;

@@ -54,4 +54,6 @@ run mixed +vectors="$work/mixed"
 run mixed_stalls +vectors="$work/mixed" +segstall=90 +gap=30 +verilator+seed+7
 run directed +vectors="$work/directed" +segstall=30 +gap=10 +verilator+seed+11
 run natural +vectors="$work/natural"
+run reset +vectors="$work/mixed" +reset_at=2500 +segstall=30
+run reset_late +vectors="$work/mixed" +reset_at=4400 +segstall=50 +gap=20
 exit $status
