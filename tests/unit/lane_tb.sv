@@ -58,6 +58,9 @@ module lane_tb;
     .block_done     (block_done)
   );
 
+  int errors = 0;
+  int cycle = 0;
+
   // Vectors
   logic [63:0]  blocks [MAX_WORDS];
   logic [127:0] spp_records [MAX_WORDS];
@@ -123,8 +126,6 @@ module lane_tb;
     end
   end
 
-  int errors = 0;
-
   task automatic send_block(input int index, input int bank);
     int base;
     base = 1 + index * 257;
@@ -156,6 +157,16 @@ module lane_tb;
   always @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
       segment_ready[p] <= ($urandom % 100) >= stall_percent;
+    end
+  end
+
+  // Control outputs known from the first cycle after reset, in a four-state simulator
+  always @(posedge clk) begin
+    if (!reset && $isunknown({bank_release, segment_valid, busy, block_done, dut.record_valid, dut.record_ready})) begin
+      errors++;
+      if (errors < 20) begin
+        $display("ERROR unknown control output at cycle %0d", cycle);
+      end
     end
   end
 
@@ -257,7 +268,6 @@ module lane_tb;
   end
 
   // Block timing, from sweep start to the last word
-  int   cycle = 0;
   int   start_cycle [$];
   int   done_blocks = 0;
   int   worst_natural = 0;
