@@ -170,6 +170,18 @@ module lane_tb;
     end
   end
 
+  // Macro hazards: plane-state read and write of one word, buffer read and write of one bank
+  always @(posedge clk) begin
+    if (!reset && dut.state_read && dut.state_write && dut.state_read_address == dut.state_write_address) begin
+      errors++;
+      $display("ERROR plane-state read and write of word %0d at cycle %0d", dut.state_read_address, cycle);
+    end
+    if (!reset && ((dut.g_bank[0].bank_write && dut.buffer_read[0]) || (dut.g_bank[1].bank_write && dut.buffer_read[1]))) begin
+      errors++;
+      $display("ERROR lane buffer read and write of one bank at cycle %0d", cycle);
+    end
+  end
+
   // Column records at the engine inputs
   int record_pointer [3] = '{1, 1, 1};
   int records_seen [3] = '{0, 0, 0};

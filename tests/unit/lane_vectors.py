@@ -45,6 +45,17 @@ def r1_block():
     return coeffs
 
 
+def r1_lower_block():
+    """The R1 pattern in plane 8, below a top plane 11 set far away, so that an SPP runs."""
+    coeffs = [0] * (SIZE * SIZE)
+    for stripe in range(7):
+        row = 4 * stripe + 3
+        column = 5 + 3 * stripe
+        coeffs[row * SIZE + column] = -0x100 - 3 * stripe if stripe % 2 else 0x100 + 5 * stripe
+    coeffs[31 * SIZE + 0] = 0x800
+    return coeffs
+
+
 def r4_block():
     """First coded plane with a column of four samples holding the top bit."""
     coeffs = [0] * (SIZE * SIZE)
@@ -67,6 +78,7 @@ def blocks(seed, count):
     rng = random.Random(seed)
     result = [
         ("r1", r1_block(), model.LL),
+        ("r1_lower", r1_lower_block(), model.HL),
         ("zero", [0] * (SIZE * SIZE), model.HL),
         ("full", full_block(rng), model.HH),
         ("r4", r4_block(), model.LH),
