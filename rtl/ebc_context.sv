@@ -198,6 +198,7 @@ module ebc_context
   logic [3:0] a_refined;
   logic [7:0] a_state;
 
+  // Plane state of the column entering the step, ignored in the first coded plane
   assign a_state = m_slot.column[0] ? state_word[1] : state_word[0];
 
   always_ff @(posedge pipe_clk) begin
@@ -278,6 +279,9 @@ module ebc_context
   logic [3:0] step_significant;
   logic [3:0] step_visited;
 
+  // Significance that the stripe above gained in this plane's CUP is left
+  // out, because in the serial order every SPP of a plane comes before its
+  // CUP. The MRP masks it the same way.
   assign step_left = a_left ? b_significant : 4'd0;
   assign step_right = (a_right & ~a_slot.first) ? a_next : 4'd0;
   assign step_top[0] = a_top & a_left & line[29].significant & ~line[29].gained;
