@@ -201,9 +201,10 @@ same cycle. The next column needs the result as its left neighbour. The CUP
 column step works the same way. Context labels and the record assembly are
 registered after the column step.
 
-The plane state holds, for each sample, its significance, whether it has been
-refined, and its sign once significant. A word of the plane-state file holds
-two stripe columns. The file output is registered, so data for an address
+The plane state holds, for each sample, its significance and whether it has
+been refined, 8 bits for each stripe column. Signs come from the lane-buffer
+word, because the right neighbour's word is already registered when the labels
+need it. A word of the plane-state file holds two stripe columns. The file output is registered, so data for an address
 presented in cycle ``c`` is used in cycle ``c + 2``. The address for column
 ``j + 1`` is therefore presented while the SPP is on column ``j - 2``, and the
 address and the output register stall with the sweep. The state of a column is
@@ -211,6 +212,30 @@ written about five columns behind the sweep, so reads and writes never meet on
 one word, also across stripe and plane wraps. In the first coded plane the read
 data is ignored and taken as zero, so the file needs no clearing between
 blocks.
+
+The context formation is a six-stage pipeline that moves one stripe column per
+cycle and stops as a whole when one of the three record queues is full. Its
+registers sit behind one clock gate that opens when the pipeline advances.
+
+1. Issue. Column ``j`` is presented to the lane buffer and, for odd ``j``,
+   plane-state word ``(j + 1) / 2``, which holds columns ``j + 1`` and
+   ``j + 2``.
+2. Both macro outputs are registered.
+3. Column step. The SPP of column ``j`` is resolved from the top row down from
+   the left column after its SPP, the earlier-plane significance of column
+   ``j + 1`` and the stripe above. The CUP result of column ``j - 1`` needs no
+   neighbour: a sample becomes significant there when it was not significant,
+   was not visited by the SPP and has its bit set, so it is formed on the way
+   into the next register together with the flag that marks a CUP gain.
+4. Labels. The SPP labels of column ``j`` and the MRP and CUP labels of column
+   ``j - 1`` are formed from registered states only. Rows above a sample are
+   taken after their pass and rows below before it.
+5. Packing. Each pass's decisions are placed from slot 0 in coding order.
+6. The record registers hold the three records for the engines.
+
+The state of column ``j - 5`` is written back while the issue stage is on
+column ``j``, so reads and writes stay at least three words apart, also across
+stripe and plane changes.
 
 The bottom row of the stripe above is kept in a 32-entry register line.
 Significance gained in this plane's CUP is carried as a separate flag in the
@@ -285,10 +310,12 @@ Three loops must close in one cycle and cannot be pipelined away.
    state.
 2. Column step. The four rows of a column resolve significance from top to
    bottom in one cycle.
-3. C register and byte-out. One decision can shift C by up to 15 bits and emit
-   up to three bytes, and a stuffed bit after 0xFF changes CT, so C, CT and the
-   byte-out state form a loop. Carry resolution and the 64-bit packing follow
-   it.
+3. C register and byte-out. One decision can shift C by up to 15 bits, and a
+   stuffed bit after 0xFF changes CT, so C, CT and the byte-out state form a
+   loop. A decision gives at most two byte-outs: a byte after 0xFF is at most
+   0x8F, so two stuffed byte-outs never follow each other, and the second
+   byte-out of a 15-bit shift comes at shift 8 or 9 at the latest. Carry
+   resolution and the 64-bit packing follow the loop.
 
 Output assembler
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each fault below was shown
+with a concrete failing case. The table keeps the case, its severity, the fix
+that the design now carries (or why there is none) and the test or run that
+covers it. Rows D1 and D2 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Top plane 11 with one sample set on row 3 of stripe 0. The CUP makes
+       it significant, and the SPP of stripe 1 then sees it through the
+       stripe line and codes samples that the standard codes in the CUP.
+       Most 12-plane Laplacian blocks hit this.
+     - serious
+     - Significance gained in a plane's CUP is a separate flag in the
+       left-column registers and the stripe line, masked out of the SPP and
+       MRP neighbour terms. The first coded plane has no SPP or MRP.
+     - Every bench run compares each segment with the serial-order model.
+       The directed case has isolated samples on row 3 of stripes 0 to 6.
+   * - R2
+     - The plane-state file has a registered output, so a word read two
+       columns ahead arrives one cycle late: stale state, or a bubble per
+       word (about 1,000 cycles a block).
+     - moderate
+     - The address for column ``j + 1`` is presented while the SPP is on
+       ``j - 2``. Address and output register stall with the sweep.
+     - Bench run ``natural`` (``FIGURE block_cycles``) and run
+       ``backpressure``.
+   * - R3
+     - With three lanes, 3 x 1,024 / 6,500 is 473 samples per 1,000 cycles,
+       below an array goal of 630. Counted from the first block start, four
+       lanes give 624.
+     - serious
+     - The goal is per lane: ``samples_per_kcycle / lanes`` at least 157.5,
+       measured in steady state once every lane has started. The
+       6,500-cycle block limit stays.
+     - Sign-off goals on bench run ``natural``.
+   * - R4
+     - A CUP column in the first coded plane with four samples set and no
+       significant neighbour gives ten decisions: run length, two uniform,
+       a sign, then significance and sign for three rows. A record sized
+       for nine drops the last sign.
+     - moderate
+     - CUP records and the serializer hold ten decisions, SPP eight and MRP
+       four.
+     - Directed case with that column. Mutants on the serializer count.
+   * - R5
+     - ``out_valid`` high and ``out_ready`` low when ``rst_n`` falls: the
+       output register's clock gate stays closed, so ``out_valid`` stays high
+       through reset. The intake word counter keeps its value and misplaces
+       every later block.
+     - serious
+     - Every clock-gate wrapper ORs its domain's synchronized reset into the
+       enable.
+     - Bench run ``core_reset`` with ``out_ready`` and ``in_valid`` low across
+       reset. Four-state reset simulation.
+   * - R6
+     - A core reset three cycles after the acknowledge rises: the ring side
+       misses it, the request stays high and the core repeats the write
+       after reset. A ring reset alone with a toggle handshake makes the core
+       apply a write that no frame sent.
+     - serious
+     - In-reset levels cross between the domains, both ends of the handshake
+       stay in reset until both sides have seen it, and core-register frames
+       are answered with the error flag while the core is in reset.
+     - Bench runs ``core_reset`` and ``ring_reset``: a reset one cycle after
+       the acknowledge, a ring write in the first ring cycle after a core
+       reset, a ring reset during a core-register write.
+   * - R7
+     - Balancing chains flop by flop puts flop B of group 1 into a group 3
+       chain A-B-C. B shifts at 1.25 ns and C at 3.75 ns takes B's new
+       value, so a bit is lost while timing passes.
+     - serious
+     - The RTL fixes each register's group by its group clock. Feedthrough
+       flops even out the counts. Links stay within a group, or go to an
+       earlier group in phase through a lockup latch.
+     - Floorplan and scan check in CI. Staggered-shift simulation of every
+       chain on the final netlist.
+   * - R8
+     - In shift, ``scan_en`` at 1 holds each clock gate's test enable at 1,
+       and the timer passes no edge through it, so the flow sees gated
+       registers as unclocked while sign-off times them. About 2,800 hold
+       misses at FF would appear first at sign-off.
+     - serious
+     - The flow SDC leaves ``test_mode`` and ``scan_en`` free, with ``clk``
+       and the scan clocks defined together and logically exclusive behind
+       the muxes. Sign-off modes keep the case analysis.
+     - Shift-mode hold at FF in the flow's timing reports and in sign-off's
+       ``shift`` mode.
+   * - R9
+     - Intake registers at latency L, feedthrough flops at L + 70 ps and
+       output registers at L + 80 ps put the intake registers 64 ps from
+       the mean, outside sign-off's window of 58.8 ps.
+     - moderate
+     - Port registers are kept within 30 ps of their mean arrival at every
+       corner, and the skew script reports it.
+     - Skew script in every layout run. Sign-off check ``clocks``.
+   * - R10
+     - The pin-channel rule gives no channel inside a lane's row of macros.
+       Abutted, the outer SRAM's 138 signal pins sit against its neighbour's
+       obstruction, with no room for the hold buffers of its inputs.
+     - moderate
+     - At least 5 um stays clear in front of every macro pin edge, whatever
+       it faces, which makes a lane's row about 57 um long.
+     - Floorplan check in CI.
+   * - R11
+     - An LPS at Qe = 0x0001 shifts C by 15 bits. With CT at 1 and a stuffed
+       bit after 0xFF, byte-outs fall after shifts 1, 8 and 15. CT depends on
+       the last byte, so the loop cannot be pipelined away.
+     - moderate
+     - The loop is real and is listed as the third one-cycle loop. The third
+       byte-out of the case cannot happen: the byte after 0xFF is at most
+       0x8F, so the second byte-out is a plain one and CT is 8 after it. A
+       decision gives at most two byte-outs, and the coder is built for that
+       bound or more.
+     - Directed block 4: an LPS at Qe = 0x0001 coded with CT at 1 right after
+       0xFF (plane 12 MRP). Placed timing of the engine.
+   * - D1
+     - Lane 0 ends block 0 while ``out_ready`` is low, starts block 4, and
+       block 4's first CUP beat leaves before block 0's last SPP beat. Both
+       carry lane 0, so the packetizer files block 0's data under block 4.
+     - serious
+     - A lane starts a block only after every segment of the previous block
+       has left it. The interface states the block order for each lane.
+     - Bench run ``backpressure`` checks the block order for each lane.
+   * - D2
+     - A block with five or more coded planes whose magnitudes are all 2 or
+       more has an empty raw SPP in plane 0, which looks like the marker of
+       an all-zero block.
+     - moderate
+     - The all-zero block's beat carries ``out_pass`` 3. Every empty pass
+       still sends one last beat with length 0 and its own plane and pass.
+     - Directed cases: an all-zero block and a block with an empty raw pass.
+
+The reviewers also checked, and found sound, the macro area and outline,
+the pins per edge, the ping-pong hand-off and intake rate, the write-behind
+distance at wraps, the raw packer width, the output port bandwidth, the SRAM
+read path, the column step, the feedthrough run, the port budgets, the power
+and the drop budget.
