@@ -1,7 +1,7 @@
 module crux_ebc
   import crux_ebc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // west: core clock, intake, ring, scan
   input  logic                  clk,
@@ -46,7 +46,21 @@ module crux_ebc
   // Scan chains are stitched in the layout flow.
   assign scan_out = '0;
 
-  // Group clocks. Group g holds lane g; the ring node is in group 0.
+  // Scan groups. Lane l is in group l. With four lanes each lane also keeps
+  // its MRP engine, and the top units and feedthrough bits are spread to even
+  // out the groups. With three lanes, group 3 holds the three MRP engines, the
+  // intake, the output assembler and the core registers instead, which evens
+  // out the flop counts from whole units. The ring node is always in group 0.
+  localparam bit FOUR_LANES = (LANES == 4);
+  localparam int INTAKE_GROUP = FOUR_LANES ? 2 : 3;
+  localparam int OUTPUT_GROUP = FOUR_LANES ? 1 : 3;
+  localparam int REGISTER_GROUP = FOUR_LANES ? 0 : 3;
+  localparam int FT_GROUP0_BITS = FOUR_LANES ? 66 : 31;
+  localparam int FT_GROUP2_BITS = FOUR_LANES ? 67 : 101;
+  localparam int FT_GROUP1_BITS = FOUR_LANES ? 66 : 101;
+  localparam int FT_GROUP3_BITS = FT_WIDTH - FT_GROUP0_BITS - FT_GROUP2_BITS - FT_GROUP1_BITS;
+
+  // Group clocks
   logic [SCAN_GROUPS-1:0] group_clk;
   logic [SCAN_GROUPS-1:0] scan_clk;
   logic                   ring_group_clk;
@@ -110,8 +124,8 @@ module crux_ebc
   ebc_intake #(
     .LANES (LANES)
   ) u_intake (
-    .clk            (group_clk[2]),
-    .reset          (group_reset[2]),
+    .clk            (group_clk[INTAKE_GROUP]),
+    .reset          (group_reset[INTAKE_GROUP]),
     .test_enable    (scan_en),
     .hold           (intake_hold),
     .in_valid       (in_valid),
@@ -144,10 +158,13 @@ module crux_ebc
   logic [LANES-1:0]         lane_block_done;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int REFINEMENT_GROUP = FOUR_LANES ? l : 3;
+
     ebc_lane #(
       .LANE (l)
     ) u_lane (
       .clk            (group_clk[l]),
+      .refinement_clk (group_clk[REFINEMENT_GROUP]),
       .reset          (group_reset[l]),
       .test_enable    (scan_en),
       .write_valid    (write_valid[l]),
@@ -177,8 +194,8 @@ module crux_ebc
   ebc_output #(
     .LANES (LANES)
   ) u_output (
-    .clk            (group_clk[1]),
-    .reset          (group_reset[1]),
+    .clk            (group_clk[OUTPUT_GROUP]),
+    .reset          (group_reset[OUTPUT_GROUP]),
     .test_enable    (scan_en),
     .source_valid   (segment_valid),
     .source_ready   (segment_ready),
@@ -228,8 +245,8 @@ module crux_ebc
   ebc_registers #(
     .LANES (LANES)
   ) u_registers (
-    .clk             (group_clk[0]),
-    .reset           (group_reset[0]),
+    .clk             (group_clk[REGISTER_GROUP]),
+    .reset           (group_reset[REGISTER_GROUP]),
     .test_enable     (scan_en),
     .request         (register_request),
     .write           (register_write),
@@ -246,7 +263,12 @@ module crux_ebc
   );
 
   // Feedthrough
-  ebc_feedthrough u_feedthrough (
+  ebc_feedthrough #(
+    .GROUP0_BITS (FT_GROUP0_BITS),
+    .GROUP2_BITS (FT_GROUP2_BITS),
+    .GROUP1_BITS (FT_GROUP1_BITS),
+    .GROUP3_BITS (FT_GROUP3_BITS)
+  ) u_feedthrough (
     .group_clk (group_clk),
     .ft_in     (ft_in),
     .ft_out    (ft_out)

@@ -1,12 +1,5 @@
 package crux_ebc_pkg;
 
-  // block geometry
-  localparam int BLOCK_WORDS = 256;
-  localparam int WORD_BITS = 64;
-  localparam int STRIPES = 8;
-  localparam int COLUMNS = 32;
-  localparam int PLANES = 15;
-
   // passes, as tagged on the codestream port
   localparam logic [1:0] PASS_SPP = 2'd0;
   localparam logic [1:0] PASS_MRP = 2'd1;
@@ -19,8 +12,6 @@ package crux_ebc_pkg;
   localparam int CUP_SLOTS = 10;
 
   // context labels
-  localparam logic [4:0] CTX_ZC_FIRST = 5'd0;
-  localparam logic [4:0] CTX_SC_FIRST = 5'd9;
   localparam logic [4:0] CTX_MR_FIRST = 5'd14;
   localparam logic [4:0] CTX_RUN = 5'd17;
   localparam logic [4:0] CTX_UNIFORM = 5'd18;

@@ -5,13 +5,14 @@
 module ebc_lane
   import crux_ebc_pkg::*;
 #(
-  // The lane index keeps the four lane instances apart by module name in
+  // The lane index keeps the lane instances apart by module name in
   // the netlist, where the floorplan finds each lane.
   /* verilator lint_off UNUSEDPARAM */
   parameter int LANE = 0
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic             clk,
+  input  logic             refinement_clk,
   input  logic             reset,
   input  logic             test_enable,
   input  logic             write_valid,
@@ -232,7 +233,7 @@ module ebc_lane
     .SLOTS (MRP_SLOTS),
     .PASS  (PASS_MRP)
   ) u_mrp_engine (
-    .clk                (clk),
+    .clk                (refinement_clk),
     .reset              (reset),
     .test_enable        (test_enable),
     .record_valid       (record_valid[1]),

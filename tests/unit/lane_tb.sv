@@ -36,6 +36,7 @@ module lane_tb;
     .LANE (0)
   ) dut (
     .clk            (clk),
+    .refinement_clk (clk),
     .reset          (reset),
     .test_enable    (1'b0),
     .write_valid    (write_valid),
