@@ -106,44 +106,46 @@ module ebc_mq_byte_out (
   assign out_three = decide & stuff & second_ff & (reach >= 14);
 
   // next C and CT
-  logic [27:0]       low_next;
-  logic signed [5:0] gain;
-  logic [3:0]        count_down_next;
-  logic [7:0]        pending_next;
+  // CT - n is formed early and the new CT picked among fixed offsets, so
+  // no adder follows the byte tests.
+  logic [3:0]  left;
+  logic [27:0] low_next;
+  logic [3:0]  count_down_next;
+  logic [7:0]  pending_next;
+
+  assign left = count_down - shift;
 
   always_comb begin
     if (out_three) begin
       low_next = {1'b0, top[4:0], 22'd0};
-      gain = 6'sd22;
+      count_down_next = left + 4'd6;
       pending_next = fourth;
     end else if (out_two && stuff && second_ff) begin
       low_next = {1'b0, top[12:0], 14'd0};
-      gain = 6'sd14;
+      count_down_next = left + 4'd14;
       pending_next = third;
     end else if (out_two && (stuff || second_ff)) begin
       low_next = {1'b0, top[11:0], 15'd0};
-      gain = 6'sd15;
+      count_down_next = left + 4'd15;
       pending_next = third;
     end else if (out_two) begin
       low_next = {1'b0, top[10:0], 16'd0};
-      gain = 6'sd16;
+      count_down_next = left;
       pending_next = third;
     end else if (out_one && stuff) begin
       low_next = {1'b0, top[19:0], 7'd0};
-      gain = 6'sd7;
+      count_down_next = left + 4'd7;
       pending_next = second;
     end else if (out_one) begin
       low_next = {1'b0, top[18:0], 8'd0};
-      gain = 6'sd8;
+      count_down_next = left + 4'd8;
       pending_next = second;
     end else begin
       low_next = top;
-      gain = 6'sd0;
+      count_down_next = left;
       pending_next = pending;
     end
   end
-
-  assign count_down_next = 4'(gain - reach);
 
   // bytes leaving this cycle
   // The byte pending at the first byte-out of a segment is the byte before

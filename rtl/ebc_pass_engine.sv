@@ -163,7 +163,7 @@ module ebc_pass_engine
     .op_plane         (op_plane)
   );
 
-  // interval stage
+  // read and interval stages
   logic [15:0] coder_value;
   logic [3:0]  coder_shift;
 
@@ -182,6 +182,15 @@ module ebc_pass_engine
     .shift          (coder_shift)
   );
 
+  // side band beside the read and interval stages
+  logic       read_decide;
+  logic       read_flush;
+  logic       read_pack;
+  logic       read_finish;
+  logic       read_marker;
+  logic [7:0] read_bits;
+  logic [3:0] read_bit_count;
+  logic [3:0] read_plane;
   logic       coder_decide;
   logic       coder_flush;
   logic       coder_pack;
@@ -193,6 +202,14 @@ module ebc_pass_engine
 
   always_ff @(posedge datapath_clk) begin
     if (reset) begin
+      read_decide <= 1'b0;
+      read_flush <= 1'b0;
+      read_pack <= 1'b0;
+      read_finish <= 1'b0;
+      read_marker <= 1'b0;
+      read_bits <= '0;
+      read_bit_count <= '0;
+      read_plane <= '0;
       coder_decide <= 1'b0;
       coder_flush <= 1'b0;
       coder_pack <= 1'b0;
@@ -202,14 +219,22 @@ module ebc_pass_engine
       coder_bit_count <= '0;
       coder_plane <= '0;
     end else if (run) begin
-      coder_decide <= op_decide;
-      coder_flush <= op_flush;
-      coder_pack <= op_pack;
-      coder_finish <= op_finish;
-      coder_marker <= op_marker;
-      coder_bits <= op_bits;
-      coder_bit_count <= op_bit_count;
-      coder_plane <= op_plane;
+      read_decide <= op_decide;
+      read_flush <= op_flush;
+      read_pack <= op_pack;
+      read_finish <= op_finish;
+      read_marker <= op_marker;
+      read_bits <= op_bits;
+      read_bit_count <= op_bit_count;
+      read_plane <= op_plane;
+      coder_decide <= read_decide;
+      coder_flush <= read_flush;
+      coder_pack <= read_pack;
+      coder_finish <= read_finish;
+      coder_marker <= read_marker;
+      coder_bits <= read_bits;
+      coder_bit_count <= read_bit_count;
+      coder_plane <= read_plane;
     end
   end
 
@@ -316,6 +341,7 @@ module ebc_pass_engine
   logic operations;
 
   assign operations = op_decide | op_flush | op_pack | op_finish | op_marker
+                    | read_decide | read_flush | read_pack | read_finish | read_marker
                     | coder_decide | coder_flush | coder_pack | coder_finish | coder_marker
                     | byte_valid;
   assign active = head_valid | ending | operations | packer_finishing;
