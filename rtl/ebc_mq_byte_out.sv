@@ -2,10 +2,10 @@
 // We keep C already shifted left by CT (register low), so the next byte
 // always sits at a fixed position and a decision costs one add, a few
 // fixed-position byte tests and one select among fixed shifts. A decision
-// can shift by up to 15 bits and emit up to three bytes; the last byte
-// stays pending until the next byte-out, because a carry can still reach
-// it. A flush runs SETBITS and two byte-outs in one cycle and drops a
-// final 0xFF.
+// can shift C by up to 15 bits, and the stage takes up to three byte-outs
+// in one cycle. The last byte stays pending until the next byte-out,
+// because a carry can still reach it. A flush runs SETBITS and two
+// byte-outs in one cycle and drops a final 0xFF.
 module ebc_mq_byte_out (
   input  logic            clk,
   input  logic            reset,

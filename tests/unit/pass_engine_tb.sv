@@ -281,6 +281,19 @@ module pass_engine_tb
                decisions, same_context, long_stuffed, two_byte_outs, carry_into_fe);
       $display("coverage: empty records %0d, full records %0d, raw stuffed bytes %0d, markers %0d, empty segments %0d",
                empty_records, full_records, raw_stuffed, markers, empty_segments);
+      if (decisions == 0 || same_context == 0 || long_stuffed == 0 || carry_into_fe == 0 || empty_records == 0
+          || full_records == 0) begin
+        $display("ERROR: a hazard of the coder was not reached");
+        errors = errors + 1;
+      end
+      if (PASS != PASS_CUP && (raw_stuffed == 0 || empty_segments == 0)) begin
+        $display("ERROR: raw stuffing or an empty segment was not reached");
+        errors = errors + 1;
+      end
+      if (PASS == PASS_CUP && markers == 0) begin
+        $display("ERROR: no all-zero block marker was sent");
+        errors = errors + 1;
+      end
       if (errors == 0) begin
         $display("PASS");
       end else begin
