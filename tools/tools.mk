@@ -1,0 +1,32 @@
+# Synthesis, layout and equivalence tools of the flow, included by the Makefile
+
+THREADS ?= 8
+
+# gatesyn
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH_VERSION = $(SYNTH_TOOL) --version
+
+# Cells that synthesis and layout repair must not use: flops without a scan twin, other
+# edges and kinds of storage, scan flops (added by the layout flow), free clock gates,
+# delay cells and the smallest drive strengths.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* ICG* HB*
+
+# laypnr
+LAYOUT_TOOL = laypnr
+LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -exit
+LAYOUT_VERSION = $(LAYOUT_TOOL) -version
+
+# eqcheck, with the reference written by gatesyn
+EQUIV_TOOL = eqcheck
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref
+EQUIV_JOB = tools/eqcheck_job.py
+EQUIV_BUDGET_S ?= 1800
+EQUIV_RUN = $(EQUIV_TOOL) --config
+EQUIV_VERSION = $(EQUIV_TOOL) --version
+
+# poppy
+SIM_TOOL = poppy
+SIM_VERSION = $(SIM_TOOL) --version
