@@ -1,0 +1,148 @@
+# Crux-EBC: synthesis, floorplan and placement of the flat block crux_ebc
+
+include tools/tools.mk
+
+DESIGN := crux_ebc
+# LANES is the RTL's own unless given, as in make synth LANES=4
+LANES ?=
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Sources, in the order of design.json: the package first, then the units
+RTL_FILES ?= $(shell python3 -c 'import glob, json; files = json.load(open("design.json"))["files"]; \
+  seen = []; [seen.append(f) for pattern in files for f in sorted(glob.glob(pattern)) if f not in seen]; print(" ".join(seen))')
+
+# Libraries at the slow corner (SS, 0.63 V, 100 C): RVT, LVT and SLVT
+VT_FLAVOURS := RVT LVT SLVT
+CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Constraints by mode
+FUNC_SDC := constraints/crux_ebc_func.sdc
+SHIFT_SDC := constraints/crux_ebc_shift.sdc
+FLOW_SDC := constraints/crux_ebc_flow.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+UNIT_MODULES := ebc_intake ebc_lane ebc_output ebc_ring_node ebc_registers ebc_feedthrough
+
+# Build folders
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+EQUIV_DIR := build/eqcheck
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+export DESIGN_TOP := $(DESIGN)
+export LANES THREADS SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST SYNTH_EFFORT PLATFORM_DIR FLOW_SDC SIGNOFF_SDC_DIR
+export CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS RTL_FILES UNIT_MODULES DONT_USE
+export SLOW_LIBS := $(CELL_LIBS)
+export SDC := $(FUNC_SDC)
+
+.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan timing versions clean FORCE
+all: place
+
+# Stage sums
+# A stage runs again only when the content of its inputs changes. Each keeps a sum of
+# its input files and settings, which is rewritten only when it differs.
+refresh_sum = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Runs a step, keeps its log and adds its run time to runtime.txt in its folder.
+define timed
+@echo "$(1): $(2)"
+@start=$$(date +%s.%N); \
+if $(3) > $(4) 2>&1; then \
+  echo "$(2) $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s" >> $(dir $(4))runtime.txt; \
+else \
+  tail -30 $(4); echo "$(2) failed, see $(4)"; exit 1; \
+fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sum: FORCE
+	@$(call refresh_sum,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl,$(LANES) $(SYNTH_EFFORT) $(DONT_USE) $(CELL_LIBS) $(MACRO_LIBS) $(UNIT_MODULES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
+	@rm -rf $(SYNTH_DIR)/stages
+	$(call timed,synthesis,synth,$(SYNTH_RUN),$(SYNTH_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/units.txt
+
+# Layout stages
+# $(1) database, $(2) script, $(3) input database or netlist
+LAYOUT_WORDS = $(LANES) $(THREADS) $(DONT_USE) $(CELL_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)
+define layout_stage
+$(LAYOUT_DIR)/$(1).sum: $(3) FORCE
+	@$$(call refresh_sum,$(3) flow/settings.tcl flow/$(2).tcl $(FLOW_SDC),$(LAYOUT_WORDS))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
+	$$(call timed,layout,$(2),$(LAYOUT_RUN) flow/$(2).tcl,$(LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_grid,grid,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_grid.odb))
+$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+
+floorplan: $(LAYOUT_DIR)/2_grid.odb
+
+place: $(LAYOUT_DIR)/6_detail_place.odb timing
+
+# Placed timing at SS under the layout constraints and both sign-off modes
+TIMING_MODES := flow func shift
+timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).txt)
+
+$(LAYOUT_DIR)/timing_%.txt: $(LAYOUT_DIR)/6_detail_place.odb constraints/crux_ebc_%.sdc flow/timing.tcl
+	@REPORT_DB=$< REPORT_SDC=constraints/crux_ebc_$*.sdc REPORT_FILE=$@ $(LAYOUT_RUN) flow/timing.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/timing_$*.log; exit 1)
+	@grep "^timing " $(LAYOUT_DIR)/timing_$*.log
+
+# CI subset: through global placement and the scan stitch, held to the layout checks
+CI_DB := $(LAYOUT_DIR)/5_scan_stitch.odb
+ci-flow: $(CI_DB)
+	@for sdc in $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC); do \
+	  CHECK_DB=$(CI_DB) CHECK_SDC=$$sdc CHECK_GRID_ONLY=1 $(LAYOUT_RUN) flow/checks.tcl > $(LAYOUT_DIR)/checks_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep "^FLOW CHECK" $(LAYOUT_DIR)/checks_$$(basename $$sdc .sdc).log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(LAYOUT_DIR)/checks_$$(basename $$sdc .sdc).log; exit 1; fi; \
+	done
+
+# Equivalence of the last netlist of the CI subset with the RTL, in functional mode
+EQUIV_CLOCKS := clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
+eqcheck: $(CI_DB)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/source
+	$(EQUIV_REFERENCE) --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/source/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 $(EQUIV_JOB) --work $(EQUIV_DIR)/run --netlist $(LAYOUT_DIR)/5_scan_stitch.v \
+	  --reference $(EQUIV_DIR)/source/reference.v --hints $(SYNTH_DIR)/stages \
+	  --libs $(realpath $(CELL_LIBS) $(MACRO_LIBS)) --clocks $(EQUIV_CLOCKS) --hold scan_en=0 \
+	  --budget $(EQUIV_BUDGET_S) --threads $(THREADS)
+	cd $$(realpath $(EQUIV_DIR)/run) && $(EQUIV_RUN) job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
+
+# Sign-off constraint and tap check on the CI placement
+EARLY_DEF := $(LAYOUT_DIR)/5_scan_stitch.def
+early: $(CI_DB)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+# Floorplan and scan targets on the placed design and the layout settings
+check-floorplan: $(LAYOUT_DIR)/6_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_detail_place.def \
+	  --settings flow/settings.tcl --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --lef $(TECH_LEF) $(CELL_LEFS)
+
+versions:
+	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(EQUIV_VERSION); $(SIM_VERSION)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)
+
+FORCE:
