@@ -99,31 +99,19 @@ module pass_engine_tb
   int  cycle;
   int  phase_start;
   bit  checking;
-  bit  in_reset;
 
   initial begin
     clk = 1'b0;
+    reset = 1'b1;
     forever begin
       #5 clk = ~clk;
     end
   end
 
-  initial begin
-    reset = 1'b1;
-    checking = 1'b0;
-    in_reset = 1'b1;
-    repeat (4) @(posedge clk);
-    reset <= 1'b0;
-    in_reset <= 1'b0;
-    if (reset_cycle > 0) begin
-      repeat (reset_cycle) @(posedge clk);
-      reset <= 1'b1;
-      in_reset <= 1'b1;
-      repeat (3) @(posedge clk);
-      reset <= 1'b0;
-      in_reset <= 1'b0;
-    end
-    checking <= 1'b1;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset <= (cycle < 3) || (reset_cycle > 0 && cycle >= reset_cycle + 3 && cycle < reset_cycle + 6);
+    checking <= (reset_cycle == 0 && cycle >= 3) || (reset_cycle > 0 && cycle >= reset_cycle + 6);
   end
 
   // record driver
@@ -133,7 +121,6 @@ module pass_engine_tb
   assign restart = reset;
 
   always @(posedge clk) begin
-    cycle <= cycle + 1;
     if (restart) begin
       record_valid <= 1'b0;
       next_record <= 1;
@@ -174,7 +161,7 @@ module pass_engine_tb
       next_word <= 0;
       held <= 1'b0;
     end else begin
-      if (in_reset === 1'b0 && held && held_word != {segment_pass, segment_plane, segment_last, segment_length, segment_data}) begin
+      if (held && held_word != {segment_pass, segment_plane, segment_last, segment_length, segment_data}) begin
         $display("ERROR cycle %0d: segment word changed while not taken", cycle);
         errors <= errors + 1;
       end
@@ -269,6 +256,7 @@ module pass_engine_tb
   int quiet;
 
   always @(posedge clk) begin
+    automatic int failures;
     if (checking && next_word == word_total && idle && !record_valid) begin
       quiet <= quiet + 1;
     end else begin
@@ -281,23 +269,24 @@ module pass_engine_tb
                decisions, same_context, long_stuffed, two_byte_outs, carry_into_fe);
       $display("coverage: empty records %0d, full records %0d, raw stuffed bytes %0d, markers %0d, empty segments %0d",
                empty_records, full_records, raw_stuffed, markers, empty_segments);
+      failures = errors;
       if (decisions == 0 || same_context == 0 || long_stuffed == 0 || carry_into_fe == 0 || empty_records == 0
           || full_records == 0) begin
         $display("ERROR: a hazard of the coder was not reached");
-        errors = errors + 1;
+        failures++;
       end
       if (PASS != PASS_CUP && (raw_stuffed == 0 || empty_segments == 0)) begin
         $display("ERROR: raw stuffing or an empty segment was not reached");
-        errors = errors + 1;
+        failures++;
       end
       if (PASS == PASS_CUP && markers == 0) begin
         $display("ERROR: no all-zero block marker was sent");
-        errors = errors + 1;
+        failures++;
       end
-      if (errors == 0) begin
+      if (failures == 0) begin
         $display("PASS");
       end else begin
-        $display("FAIL: %0d errors", errors);
+        $display("FAIL: %0d errors", failures);
       end
       $finish;
     end

@@ -18,7 +18,7 @@ for pass in 0 1 2; do
     2) slots=10 ;;
   esac
   python3 tests/unit/pass_engine_vectors.py --pass-type $pass --seed $((pass + 1)) --out "$out/pass$pass"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -Wall -Wno-fatal \
     --Mdir "$out/obj_pass$pass" --top-module pass_engine_tb -o pass_engine_tb \
     -GSLOTS=$slots -GPASS=2\'d$pass \
     -v sim/kit_cells.v $rtl tests/unit/pass_engine_tb.sv > "$out/build_pass$pass.log" 2>&1 \
