@@ -1,7 +1,7 @@
 // Pass engine of one lane: codes the column records of one pass into
 // codeword segments. Records wait in a four-entry queue, the serializer
-// issues one operation per cycle, and the MQ coder (interval stage, then
-// byte-out stage) or the raw packer turns them into bytes, which are packed
+// issues one operation per cycle, and the MQ coder (state read, interval
+// and byte-out stages) or the raw packer turns them into bytes, which are packed
 // into 64-bit words for the two-entry segment queue. The whole pipeline
 // holds while the segment queue cannot take a word.
 module ebc_pass_engine

@@ -45,7 +45,6 @@ module ebc_serializer #(
   logic [CONTEXTS-1:0]    select;
   logic                   final_slot;
   logic [7:0]             bits;
-
   logic                   decision;
 
   always_comb begin
