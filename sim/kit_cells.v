@@ -24,10 +24,13 @@ module ICGx2_ASAP7_75t_R (
   output wire GCLK
 );
   reg enable_latch;
+  // The enable latch is the cell's function, so the lint rule is waived here.
+  /* verilator lint_off LATCH */
   always @* begin
     if (!CLK) begin
       enable_latch = ENA | SE;
     end
   end
+  /* verilator lint_on LATCH */
   assign GCLK = CLK & enable_latch;
 endmodule
