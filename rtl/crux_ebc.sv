@@ -55,10 +55,9 @@ module crux_ebc
   localparam int INTAKE_GROUP = FOUR_LANES ? 2 : 3;
   localparam int OUTPUT_GROUP = FOUR_LANES ? 1 : 3;
   localparam int REGISTER_GROUP = FOUR_LANES ? 0 : 3;
-  localparam int FT_GROUP0_BITS = FOUR_LANES ? 66 : 31;
-  localparam int FT_GROUP2_BITS = FOUR_LANES ? 67 : 101;
-  localparam int FT_GROUP1_BITS = FOUR_LANES ? 66 : 101;
-  localparam int FT_GROUP3_BITS = FT_WIDTH - FT_GROUP0_BITS - FT_GROUP2_BITS - FT_GROUP1_BITS;
+  localparam int FT_GROUP0_BITS = FOUR_LANES ? 66 : 0;
+  localparam int FT_GROUP2_BITS = 67;
+  localparam int FT_GROUP1_BITS = FOUR_LANES ? 66 : 131;
 
   // Group clocks
   logic [SCAN_GROUPS-1:0] group_clk;
@@ -266,8 +265,7 @@ module crux_ebc
   ebc_feedthrough #(
     .GROUP0_BITS (FT_GROUP0_BITS),
     .GROUP2_BITS (FT_GROUP2_BITS),
-    .GROUP1_BITS (FT_GROUP1_BITS),
-    .GROUP3_BITS (FT_GROUP3_BITS)
+    .GROUP1_BITS (FT_GROUP1_BITS)
   ) u_feedthrough (
     .group_clk (group_clk),
     .ft_in     (ft_in),

@@ -2,52 +2,33 @@
 module ebc_feedthrough
   import crux_ebc_pkg::*;
 #(
-  // bits per group, from bit 0 on the west: groups 0 and 2 take the west
-  // half of the bus, groups 1 and 3 the east half
+  // bits per group, from bit 0 on the west, in the order group 0, 2, 1, 3;
+  // group 3 takes the rest, and a group may take no bits
   parameter int GROUP0_BITS = 66,
   parameter int GROUP2_BITS = 67,
-  parameter int GROUP1_BITS = 66,
-  parameter int GROUP3_BITS = 66
+  parameter int GROUP1_BITS = 66
 ) (
   input  logic [SCAN_GROUPS-1:0] group_clk,
   input  logic [FT_WIDTH-1:0]    ft_in,
   output logic [FT_WIDTH-1:0]    ft_out
 );
 
-  localparam int GROUP0_FIRST = 0;
-  localparam int GROUP2_FIRST = GROUP0_FIRST + GROUP0_BITS;
+  localparam int GROUP2_FIRST = GROUP0_BITS;
   localparam int GROUP1_FIRST = GROUP2_FIRST + GROUP2_BITS;
   localparam int GROUP3_FIRST = GROUP1_FIRST + GROUP1_BITS;
 
-  logic [GROUP0_BITS-1:0] group0_first;
-  logic [GROUP0_BITS-1:0] group0_second;
-  logic [GROUP2_BITS-1:0] group2_first;
-  logic [GROUP2_BITS-1:0] group2_second;
-  logic [GROUP1_BITS-1:0] group1_first;
-  logic [GROUP1_BITS-1:0] group1_second;
-  logic [GROUP3_BITS-1:0] group3_first;
-  logic [GROUP3_BITS-1:0] group3_second;
+  for (genvar i = 0; i < FT_WIDTH; i++) begin : g_bit
+    localparam int GROUP = (i < GROUP2_FIRST) ? 0 : (i < GROUP1_FIRST) ? 2 : (i < GROUP3_FIRST) ? 1 : 3;
 
-  always_ff @(posedge group_clk[0]) begin
-    group0_first <= ft_in[GROUP0_FIRST +: GROUP0_BITS];
-    group0_second <= group0_first;
+    logic first;
+    logic second;
+
+    always_ff @(posedge group_clk[GROUP]) begin
+      first <= ft_in[i];
+      second <= first;
+    end
+
+    assign ft_out[i] = second;
   end
-
-  always_ff @(posedge group_clk[2]) begin
-    group2_first <= ft_in[GROUP2_FIRST +: GROUP2_BITS];
-    group2_second <= group2_first;
-  end
-
-  always_ff @(posedge group_clk[1]) begin
-    group1_first <= ft_in[GROUP1_FIRST +: GROUP1_BITS];
-    group1_second <= group1_first;
-  end
-
-  always_ff @(posedge group_clk[3]) begin
-    group3_first <= ft_in[GROUP3_FIRST +: GROUP3_BITS];
-    group3_second <= group3_first;
-  end
-
-  assign ft_out = {group3_second, group1_second, group2_second, group0_second};
 
 endmodule
