@@ -198,8 +198,9 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   dict incr split $least
   dict incr filled $least 2
 }
-puts "scan stitch: flops outside the feedthrough by group: [dict values $own]"
-puts "scan stitch: a feedthrough split of [dict values $split] bits gives groups of [dict values $filled] flops"
+set groups [lsort -integer [dict keys $own]]
+puts "scan stitch: flops outside the feedthrough in groups $groups: [lmap group $groups { dict get $own $group }]"
+puts "scan stitch: feedthrough bits [lmap group $groups { dict get $split $group }] in groups $groups give [lmap group $groups { dict get $filled $group }] flops"
 if {$longest - $shortest > 1} {
   puts "scan stitch: chains differ by [expr {$longest - $shortest}] flops"
 }

@@ -57,7 +57,7 @@ module crux_ebc
   localparam int REGISTER_GROUP = FOUR_LANES ? 0 : 3;
   localparam int FT_GROUP0_BITS = FOUR_LANES ? 66 : 0;
   localparam int FT_GROUP2_BITS = 67;
-  localparam int FT_GROUP1_BITS = FOUR_LANES ? 66 : 131;
+  localparam int FT_GROUP1_BITS = FOUR_LANES ? 66 : 67;
 
   // Group clocks
   logic [SCAN_GROUPS-1:0] group_clk;
