@@ -1,0 +1,1479 @@
+// Top-level testbench of crux_ebc, checked against the generated cases
+`timescale 1ns / 1ps
+
+module crux_ebc_tb;
+
+  import crux_ebc_pkg::*;
+
+  // Expected codeword segment
+  class Segment;
+    int          pass;
+    int          plane;
+    int          length;
+    logic [63:0] word[$];
+  endclass
+
+  // Code-block with its beats and its expected segments by pass
+  class Block;
+    string  name;
+    int     band;
+    logic [63:0] beat[256];
+    Segment pass_segment[4][$];
+  endclass
+
+  // Block between its first intake beat and its last output beat
+  class Flight;
+    Block block;
+    int   number;
+    int   segment_index[4];
+    int   beat_index[4];
+  endclass
+
+  // Ports
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   in_valid = 1'b0;
+  logic                   in_last = 1'b0;
+  logic [1:0]             in_band = '0;
+  logic [63:0]            in_data = '0;
+  wire                    in_ready;
+  logic                   ring_clk = 1'b0;
+  logic                   ring_rst_n = 1'b0;
+  logic                   ring_in_valid = 1'b0;
+  logic                   ring_in_sof = 1'b0;
+  logic [15:0]            ring_in_data = '0;
+  wire                    ring_out_valid;
+  wire                    ring_out_sof;
+  wire [15:0]             ring_out_data;
+  logic                   scan_clk0 = 1'b0;
+  logic                   scan_clk1 = 1'b0;
+  logic                   scan_clk2 = 1'b0;
+  logic                   scan_clk3 = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire                    out_valid;
+  wire                    out_last;
+  wire [63:0]             out_data;
+  wire [1:0]              out_lane;
+  wire [3:0]              out_plane;
+  wire [1:0]              out_pass;
+  wire [15:0]             out_length;
+  logic                   out_ready = 1'b0;
+  wire [SCAN_CHAINS-1:0]  scan_out;
+  logic [FT_WIDTH-1:0]    ft_in = '0;
+  wire [FT_WIDTH-1:0]     ft_out;
+
+  crux_ebc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (in_valid),
+    .in_last        (in_last),
+    .in_band        (in_band),
+    .in_data        (in_data),
+    .in_ready       (in_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_sof    (ring_in_sof),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_sof   (ring_out_sof),
+    .ring_out_data  (ring_out_data),
+    .scan_clk0      (scan_clk0),
+    .scan_clk1      (scan_clk1),
+    .scan_clk2      (scan_clk2),
+    .scan_clk3      (scan_clk3),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .out_valid      (out_valid),
+    .out_last       (out_last),
+    .out_data       (out_data),
+    .out_lane       (out_lane),
+    .out_plane      (out_plane),
+    .out_pass       (out_pass),
+    .out_length     (out_length),
+    .out_ready      (out_ready),
+    .scan_out       (scan_out),
+    .ft_in          (ft_in),
+    .ft_out         (ft_out)
+  );
+
+  // Register addresses
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_RING_STATUS = 8'h01;
+  localparam logic [7:0] REG_CONTROL = 8'h10;
+  localparam logic [7:0] REG_STATUS = 8'h11;
+  localparam logic [7:0] REG_BLOCKS_IN = 8'h12;
+  localparam logic [7:0] REG_BLOCKS_OUT = 8'h13;
+  localparam logic [7:0] REG_STALL_CYCLES = 8'h14;
+  localparam logic [7:0] REG_SCRATCH = 8'h15;
+
+  localparam logic [31:0] STATUS_MASK = 32'h0000_010F;
+  localparam logic [31:0] FRAME_ERROR = 32'h0000_0100;
+
+  // Frame forwarding limit and reset timing, in cycles of the clock concerned
+  localparam int FORWARD_LIMIT = 24;
+  localparam int RESET_ACTS = 3;
+  localparam int RESET_ENDS = 3;
+  localparam int NODE_SEES_RESET = 4;
+
+  // intake last-beat modes
+  localparam int LAST_NORMAL = 0;
+  localparam int LAST_EARLY = 1;
+  localparam int LAST_MISSING = 2;
+  localparam int LAST_EXTRA = 3;
+
+  // Run options
+  string test_name = "natural";
+  int    seed = 1;
+  real   period_ns = 1.176;
+  real   ring_phase_ns = 0.0;
+  int    errors = 0;
+
+  // Case data
+  logic [63:0] file_word [0:65535];
+  Block        case_block[string][$];
+
+  // Core clock side
+  longint cycle = 0;
+  int     lanes = 0;
+  int     core_low_edges = 0;
+  int     core_high_edges = 0;
+  bit     core_checks_on = 1'b0;
+  bit     core_quiet = 1'b0;
+  longint cycle_limit = 200000;
+
+  // Intake driver
+  Block   send_queue[$];
+  int     send_mode[$];
+  // The block in progress is marked by its own flag, because Verilator 5.046
+  // drops a compare of a class handle with null inside a longer condition.
+  Block   intake_block = null;
+  bit     intake_busy = 1'b0;
+  int     intake_mode = LAST_NORMAL;
+  int     intake_mark = 0;
+  int     intake_beat = 0;
+  int     intake_stop_at = -1;
+  int     intake_gap_pct = 0;
+  bit     intake_taken = 1'b0;
+
+  // Codestream driver and scoreboard
+  int     ready_pct = 100;
+  bit     ready_low = 1'b0;
+  Flight  lane_flight[4][$];
+  int     block_number = 0;
+  int     blocks_in = 0;
+  int     blocks_out = 0;
+  int     stall_cycles = 0;
+  longint last_beat_cycle = 0;
+  bit     held_valid = 1'b0;
+  logic [88:0] held_beat = '0;
+  bit     in_ready_must_be_low = 1'b0;
+  longint in_done_cycle[int];
+  longint out_done_cycle[int];
+  real    in_done_ns[int];
+  real    out_done_ns[int];
+
+  // Feedthrough history, by cycle modulo 4
+  logic [FT_WIDTH-1:0] ft_history [0:3];
+
+  // Ring side
+  longint      ring_cycle = 0;
+  int          ring_low_edges = 0;
+  int          ring_high_edges = 0;
+  bit          ring_checks_on = 1'b0;
+  bit          ring_quiet = 1'b0;
+  logic [17:0] ring_tx[$];
+  bit          ring_tx_gate = 1'b1;
+  int          ring_sent = 0;
+  longint      ring_sent_edge = 0;
+  logic [47:0] ring_rx[$];
+  longint      ring_rx_edge[$];
+  int          rx_count = 0;
+  logic [47:0] rx_frame = '0;
+  longint      rx_first_edge = 0;
+  longint      rx_prev_edge = 0;
+
+  // Failure report. Verilator stops at the first $error, so the line
+  // that the sign-off reads is printed ahead of it.
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s: cycle %0d, ring cycle %0d, %0t: %s", test_name, cycle, ring_cycle, $time, message);
+    $error("%s", message);
+    if (errors >= 20) begin
+      $fatal(1, "too many errors");
+    end
+  endtask
+
+  // Case files
+  task automatic load_case(input string name);
+    string  path;
+    int     count;
+    int     index;
+    Block   block;
+    Segment segment;
+    logic [63:0] word;
+
+    if (case_block.exists(name)) begin
+      return;
+    end
+
+    for (int i = 0; i < 65536; i++) begin
+      file_word[i] = '1;
+    end
+    path = {"tests/cases/", name, ".in.hex"};
+    $readmemh(path, file_word);
+    count = int'(file_word[0]);
+    if (file_word[0] == '1 || count < 1 || 1 + 257 * count > 65536) begin
+      fail($sformatf("cannot read %s", path));
+      $fatal(1, "case file");
+    end
+    for (int b = 0; b < count; b++) begin
+      block = new();
+      block.name = $sformatf("%s block %0d", name, b);
+      block.band = int'(file_word[1 + 257 * b][1:0]);
+      for (int i = 0; i < 256; i++) begin
+        block.beat[i] = file_word[2 + 257 * b + i];
+      end
+      case_block[name].push_back(block);
+    end
+
+    for (int i = 0; i < 65536; i++) begin
+      file_word[i] = '1;
+    end
+    path = {"tests/cases/", name, ".expect.hex"};
+    $readmemh(path, file_word);
+    if (int'(file_word[0]) != count) begin
+      fail($sformatf("%s gives %0d blocks, the input file %0d", path, file_word[0], count));
+      $fatal(1, "case file");
+    end
+    index = 1;
+    for (int b = 0; b < count; b++) begin
+      word = file_word[index];
+      index++;
+      if (word[63:56] != 8'hB1 || int'(word[47:32]) != b || word[55:48] == 0) begin
+        fail($sformatf("%s: bad block word %h for block %0d", path, word, b));
+        $fatal(1, "case file");
+      end
+      block = case_block[name][b];
+      for (int s = 0; s < int'(word[55:48]); s++) begin
+        segment = new();
+        if (file_word[index][63:56] != 8'h5E) begin
+          fail($sformatf("%s: bad segment word %h in block %0d", path, file_word[index], b));
+          $fatal(1, "case file");
+        end
+        segment.pass = int'(file_word[index][55:54]);
+        segment.plane = int'(file_word[index][51:48]);
+        segment.length = int'(file_word[index][47:32]);
+        index++;
+        for (int k = 0; k < (segment.length + 7) / 8; k++) begin
+          segment.word.push_back(file_word[index]);
+          index++;
+        end
+        block.pass_segment[segment.pass].push_back(segment);
+      end
+      if (index > 65536) begin
+        fail($sformatf("%s is cut short", path));
+        $fatal(1, "case file");
+      end
+    end
+    $display("case %s: %0d blocks", name, count);
+  endtask
+
+  // Blocks to send, cycling through a case
+  task automatic enqueue(input string name, input int count, input int first, input int mode);
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(case_block[name][(first + i) % case_block[name].size()]);
+      send_mode.push_back(mode);
+    end
+  endtask
+
+  function automatic bit traffic_done();
+    bit done;
+    done = send_queue.size() == 0 && !intake_busy;
+    for (int l = 0; l < 4; l++) begin
+      done = done && lane_flight[l].size() == 0;
+    end
+    return done;
+  endfunction
+
+  function automatic int blocks_in_flight();
+    int count;
+    count = 0;
+    for (int l = 0; l < 4; l++) begin
+      count += lane_flight[l].size();
+    end
+    return count;
+  endfunction
+
+  // Every beat taken from the codestream port
+  task automatic check_beat();
+    Flight  flight;
+    Segment segment;
+    int     lane;
+    int     pass;
+    int     beats;
+    int     k;
+    bit     last;
+    logic [63:0] data;
+    string  where;
+
+    lane = int'(out_lane);
+    pass = int'(out_pass);
+    where = $sformatf("beat lane %0d pass %0d plane %0d", lane, pass, out_plane);
+    last_beat_cycle = cycle;
+    if (lane >= lanes) begin
+      fail($sformatf("%s: out_lane beyond the %0d lanes", where, lanes));
+      return;
+    end
+    if (lane_flight[lane].size() == 0) begin
+      fail($sformatf("%s: the lane holds no block", where));
+      return;
+    end
+    flight = lane_flight[lane][0];
+    where = $sformatf("%s, block %0d (%s, lane from ID's %0d lanes)", where, flight.number, flight.block.name, lanes);
+    if (flight.segment_index[pass] >= flight.block.pass_segment[pass].size()) begin
+      fail($sformatf("%s: no segment of this pass is left in the block", where));
+      return;
+    end
+    segment = flight.block.pass_segment[pass][flight.segment_index[pass]];
+    k = flight.beat_index[pass];
+    beats = segment.length == 0 ? 1 : (segment.length + 7) / 8;
+    last = k == beats - 1;
+    data = segment.length == 0 ? 64'h0 : segment.word[k];
+    where = $sformatf("%s, segment %0d beat %0d of %0d", where, flight.segment_index[pass], k, beats);
+    if (int'(out_plane) != segment.plane) begin
+      fail($sformatf("%s: out_plane %0d, expected %0d", where, out_plane, segment.plane));
+    end
+    if (out_data !== data) begin
+      fail($sformatf("%s: out_data %h, expected %h", where, out_data, data));
+    end
+    if (out_last !== last) begin
+      fail($sformatf("%s: out_last %b, expected %b", where, out_last, last));
+    end
+    if (int'(out_length) != (last ? segment.length : 0)) begin
+      fail($sformatf("%s: out_length %0d, expected %0d", where, out_length, last ? segment.length : 0));
+    end
+
+    // advance
+    if (last) begin
+      flight.segment_index[pass]++;
+      flight.beat_index[pass] = 0;
+    end else begin
+      flight.beat_index[pass]++;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (flight.segment_index[p] < flight.block.pass_segment[p].size()) begin
+        return;
+      end
+    end
+    void'(lane_flight[lane].pop_front());
+    blocks_out++;
+    out_done_cycle[flight.number] = cycle;
+    out_done_ns[flight.number] = $realtime;
+  endtask
+
+  // Core reset drops every block
+  task automatic core_flush();
+    for (int l = 0; l < 4; l++) begin
+      lane_flight[l].delete();
+    end
+    send_queue.delete();
+    send_mode.delete();
+    intake_busy = 1'b0;
+    intake_beat = 0;
+    block_number = 0;
+    blocks_in = 0;
+    blocks_out = 0;
+    stall_cycles = 0;
+    held_valid = 1'b0;
+    in_done_cycle.delete();
+    out_done_cycle.delete();
+    in_done_ns.delete();
+    out_done_ns.delete();
+  endtask
+
+  // Core clock: sample on the rising edge
+  task automatic sample_core();
+    Flight flight;
+
+    cycle++;
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      $fatal(1, "watchdog");
+    end
+
+    // reset window
+    if (!rst_n) begin
+      if (core_high_edges > 0) begin
+        core_low_edges = 0;
+      end
+      core_high_edges = 0;
+      core_low_edges++;
+      if (core_low_edges > RESET_ACTS) begin
+        core_checks_on = 1'b1;
+      end
+    end else begin
+      core_high_edges++;
+    end
+    core_quiet = core_low_edges > RESET_ACTS && (!rst_n || core_high_edges < RESET_ENDS);
+    if (!rst_n && core_low_edges == 1) begin
+      core_flush();
+    end
+
+    // feedthrough, two stages, no reset
+    ft_history[cycle % 4] = ft_in;
+    if (cycle > 2 && ft_out !== ft_history[(cycle - 2) % 4]) begin
+      fail($sformatf("ft_out %h, expected ft_in of two cycles before %h", ft_out, ft_history[(cycle - 2) % 4]));
+    end
+
+    if (!core_checks_on) begin
+      return;
+    end
+
+    if (core_quiet) begin
+      if (in_ready !== 1'b0) begin
+        fail("in_ready is not 0 in core reset");
+      end
+      if (out_valid !== 1'b0) begin
+        fail("out_valid is not 0 in core reset");
+      end
+    end
+    if (in_ready_must_be_low && in_ready !== 1'b0) begin
+      fail("in_ready is 1 while CONTROL.hold is 1");
+    end
+
+    // codestream: a held beat stays unchanged until it moves
+    if (held_valid && rst_n) begin
+      if (out_valid !== 1'b1) begin
+        fail("out_valid fell before the beat moved");
+      end else if ({out_last, out_data, out_lane, out_plane, out_pass, out_length} !== held_beat) begin
+        fail($sformatf("held beat changed from %h to %h", held_beat, {out_last, out_data, out_lane, out_plane, out_pass, out_length}));
+      end
+    end
+    held_valid = rst_n && out_valid && !out_ready;
+    held_beat = {out_last, out_data, out_lane, out_plane, out_pass, out_length};
+    if (rst_n && out_valid && !out_ready) begin
+      stall_cycles++;
+    end
+    if (out_valid && out_ready) begin
+      check_beat();
+    end
+
+    // intake
+    intake_taken = in_valid && in_ready;
+    if (intake_taken) begin
+      if (!intake_busy) begin
+        fail("intake beat taken with no block presented");
+      end else begin
+        if (intake_beat == 0) begin
+          flight = new();
+          flight.block = intake_block;
+          flight.number = block_number;
+          lane_flight[block_number % lanes].push_back(flight);
+          block_number++;
+        end
+        intake_beat++;
+        if (intake_beat == 256) begin
+          in_done_cycle[block_number - 1] = cycle;
+          in_done_ns[block_number - 1] = $realtime;
+          blocks_in++;
+          intake_busy = 1'b0;
+          intake_beat = 0;
+        end
+      end
+    end
+  endtask
+
+  // Core clock: drive on the falling edge
+  task automatic drive_core();
+    logic [287:0] noise;
+    bit core_running;
+    bit present;
+
+    noise = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    ft_in = noise[FT_WIDTH-1:0];
+    core_running = rst_n && core_high_edges >= RESET_ENDS && lanes > 0;
+
+    out_ready = core_running && !ready_low && $urandom_range(99) < ready_pct;
+
+    if (in_valid && !intake_taken && rst_n) begin
+      return;
+    end
+    present = 1'b0;
+    if (core_running && !intake_busy && send_queue.size() > 0) begin
+      intake_block = send_queue.pop_front();
+      intake_busy = 1'b1;
+      intake_mode = send_mode.pop_front();
+      intake_mark = $urandom_range(254);
+      intake_beat = 0;
+    end
+    if (core_running && intake_busy && intake_beat != intake_stop_at) begin
+      present = $urandom_range(99) >= intake_gap_pct;
+    end
+    if (present) begin
+      in_valid = 1'b1;
+      in_data = intake_block.beat[intake_beat];
+      in_band = intake_beat == 0 ? intake_block.band[1:0] : 2'($urandom);
+      case (intake_mode)
+        LAST_EARLY: in_last = intake_beat == intake_mark;
+        LAST_MISSING: in_last = 1'b0;
+        LAST_EXTRA: in_last = intake_beat == intake_mark || intake_beat == 255;
+        default: in_last = intake_beat == 255;
+      endcase
+    end else begin
+      in_valid = 1'b0;
+      in_data = {$urandom, $urandom};
+      in_band = 2'($urandom);
+      in_last = 1'($urandom);
+    end
+  endtask
+
+  // Ring clock: sample on the rising edge
+  task automatic sample_ring();
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      if (ring_high_edges > 0) begin
+        ring_low_edges = 0;
+      end
+      ring_high_edges = 0;
+      ring_low_edges++;
+      if (ring_low_edges > RESET_ACTS) begin
+        ring_checks_on = 1'b1;
+      end
+    end else begin
+      ring_high_edges++;
+    end
+    ring_quiet = ring_low_edges > RESET_ACTS && (!ring_rst_n || ring_high_edges < RESET_ENDS);
+
+    if (ring_in_valid) begin
+      ring_sent++;
+      ring_sent_edge = ring_cycle;
+    end
+
+    if (ring_checks_on && ring_quiet && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is not 0 in ring reset");
+    end
+
+    // A ring reset drops a frame that the node was forwarding.
+    if (!ring_checks_on || !ring_rst_n || ring_quiet) begin
+      rx_count = 0;
+      return;
+    end
+
+    if (ring_out_valid) begin
+      if (ring_out_sof) begin
+        if (rx_count != 0) begin
+          fail($sformatf("forwarded frame cut after %0d beats", rx_count));
+        end
+        rx_frame[47:32] = ring_out_data;
+        rx_first_edge = ring_cycle;
+        rx_count = 1;
+      end else if (rx_count == 0) begin
+        fail("ring_out beat without a frame start");
+      end else begin
+        if (ring_cycle != rx_prev_edge + 1) begin
+          fail("forwarded frame beats not on consecutive ring cycles");
+        end
+        if (rx_count == 1) begin
+          rx_frame[31:16] = ring_out_data;
+          rx_count = 2;
+        end else begin
+          rx_frame[15:0] = ring_out_data;
+          rx_count = 0;
+          ring_rx.push_back(rx_frame);
+          ring_rx_edge.push_back(rx_first_edge);
+        end
+      end
+      rx_prev_edge = ring_cycle;
+    end else if (rx_count != 0) begin
+      fail("idle cycle inside a forwarded frame");
+      rx_count = 0;
+    end
+  endtask
+
+  // Ring clock: drive on the falling edge
+  task automatic drive_ring();
+    logic [17:0] beat;
+
+    // Queued beats wait for the end of a ring reset unless the gate is open.
+    if (ring_tx.size() > 0 && (!ring_tx_gate || (ring_rst_n && ring_high_edges >= RESET_ENDS))) begin
+      beat = ring_tx.pop_front();
+    end else begin
+      beat = {1'b0, 1'($urandom), 16'($urandom)};
+    end
+    ring_in_valid = beat[17];
+    ring_in_sof = beat[16];
+    ring_in_data = beat[15:0];
+  endtask
+
+  // Clocks
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : ring_clock
+    void'($value$plusargs("seed=%d", seed));
+    ring_phase_ns = 0.25 + (((seed * 7919) % 950) / 100.0);
+    #(ring_phase_ns);
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin : core_side
+    forever begin
+      @(posedge clk);
+      sample_core();
+      @(negedge clk);
+      drive_core();
+    end
+  end
+
+  initial begin : ring_side
+    forever begin
+      @(posedge ring_clk);
+      sample_ring();
+      @(negedge ring_clk);
+      drive_ring();
+    end
+  end
+
+  // Waits
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_traffic_done(input int limit);
+    longint start;
+    start = cycle;
+    while (!traffic_done() || out_valid) begin
+      @(negedge clk);
+      if (cycle - last_beat_cycle > limit && cycle - start > limit) begin
+        fail($sformatf("no codestream beat for %0d cycles with %0d blocks in flight", limit, blocks_in_flight()));
+        $fatal(1, "watchdog");
+      end
+    end
+  endtask
+
+  task automatic wait_blocks_in(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (blocks_in < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("intake took %0d of %0d blocks in %0d cycles", blocks_in, count, limit));
+        $fatal(1, "watchdog");
+      end
+    end
+  endtask
+
+  // Ring frames
+  function automatic logic [15:0] header(input int hop, input bit write, input bit done, input bit error, input logic [7:0] address);
+    return {4'(hop), write, done, error, 1'b0, address};
+  endfunction
+
+  task automatic ring_push(input logic [47:0] frame, input int gap_max);
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        repeat ($urandom_range(gap_max)) ring_tx.push_back('0);
+      end
+      ring_tx.push_back({1'b1, i == 0, frame[47 - 16 * i -: 16]});
+    end
+  endtask
+
+  // Ring controller. Every frame goes through this one process, which
+  // keeps the bench small: Verilator copies a task into each of its callers.
+  localparam int EXPECT_NOTHING = 0;
+  localparam int EXPECT_VALUE = 1;
+  localparam int EXPECT_REFUSED = 2;
+  localparam int EXPECT_DONE = 3;
+  localparam int EXPECT_ANY = 4;
+
+  event        ring_request;
+  bit          ring_busy = 1'b0;
+  logic [47:0] request_frame = '0;
+  int          request_gap = 0;
+  int          request_expect = EXPECT_NOTHING;
+  logic [31:0] request_value = '0;
+  logic [31:0] request_mask = '0;
+  logic [47:0] ring_reply = '0;
+  bit          ring_replied = 1'b0;
+
+  initial begin : ring_controller
+    int     target;
+    longint last_edge;
+    bit     write;
+    bit     refused;
+    logic [31:0] value;
+    string  what;
+
+    forever begin
+      @(ring_request);
+
+      // send, then wait for the frame to come back
+      if (ring_rx.size() != 0) begin
+        fail($sformatf("frame %h came back unasked", ring_rx[0]));
+        ring_rx.delete();
+        ring_rx_edge.delete();
+      end
+      target = ring_sent + 3;
+      ring_push(request_frame, request_gap);
+      while (ring_sent < target) begin
+        @(negedge ring_clk);
+      end
+      last_edge = ring_sent_edge;
+      while (ring_rx.size() == 0 && ring_cycle <= last_edge + FORWARD_LIMIT + 3) begin
+        @(negedge ring_clk);
+      end
+      ring_replied = ring_rx.size() > 0;
+      ring_reply = '0;
+      if (ring_replied) begin
+        ring_reply = ring_rx.pop_front();
+        if (ring_rx_edge.pop_front() - last_edge > longint'(FORWARD_LIMIT)) begin
+          fail($sformatf("frame %h forwarded more than %0d ring cycles after its last beat", request_frame, FORWARD_LIMIT));
+        end
+      end
+
+      // register access at hop count 0
+      if (request_expect != EXPECT_NOTHING) begin
+        write = request_frame[43];
+        value = ring_reply[31:0];
+        refused = ring_reply[41];
+        what = $sformatf("%s of register %h", write ? "write" : "read", request_frame[39:32]);
+        if (!ring_replied) begin
+          fail($sformatf("%s: no frame came back", what));
+        end else begin
+          if (ring_reply[47:42] != {4'd0, write, 1'b1} || ring_reply[40:32] != request_frame[40:32]) begin
+            fail($sformatf("%s: reply header %h", what, ring_reply[47:32]));
+          end
+          if ((refused || write) && value != request_frame[31:0]) begin
+            fail($sformatf("%s: reply data %h, sent %h", what, value, request_frame[31:0]));
+          end
+          if (request_expect == EXPECT_REFUSED && !refused) begin
+            fail($sformatf("%s not refused", what));
+          end
+          if ((request_expect == EXPECT_VALUE || request_expect == EXPECT_DONE) && refused) begin
+            fail($sformatf("%s refused", what));
+          end
+          if (request_expect == EXPECT_VALUE && !refused && (value & request_mask) != (request_value & request_mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", request_frame[39:32], value, request_value, request_mask));
+          end
+        end
+      end
+      ring_busy = 1'b0;
+    end
+  end
+
+  task automatic ring_request_wait(input logic [47:0] frame, input int gap_max, input int expectation, input logic [31:0] value, input logic [31:0] mask);
+    request_frame = frame;
+    request_gap = gap_max;
+    request_expect = expectation;
+    request_value = value;
+    request_mask = mask;
+    ring_busy = 1'b1;
+    -> ring_request;
+    wait (!ring_busy);
+  endtask
+
+  task automatic ring_frame(input logic [47:0] frame, input int gap_max, output logic [47:0] reply, output bit replied);
+    ring_request_wait(frame, gap_max, EXPECT_NOTHING, '0, '0);
+    reply = ring_reply;
+    replied = ring_replied;
+  endtask
+
+  // Register access through the node at hop count 0
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value, output bit refused);
+    ring_request_wait({header(0, write, 0, 0, address), data}, 2, EXPECT_ANY, '0, '0);
+    value = ring_reply[31:0];
+    refused = ring_reply[41];
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, 2, EXPECT_DONE, '0, '0);
+    value = ring_reply[31:0];
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    ring_request_wait({header(0, 1'b1, 0, 0, address), data}, 2, EXPECT_DONE, '0, '0);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, 2, EXPECT_VALUE, expected, mask);
+  endtask
+
+  task automatic expect_refused(input bit write, input logic [7:0] address);
+    ring_request_wait({header(0, write, 0, 0, address), 32'($urandom)}, 2, EXPECT_REFUSED, '0, '0);
+  endtask
+
+  // Counters against the blocks seen at the ports, with traffic stopped
+  task automatic expect_counters();
+    expect_register(REG_BLOCKS_IN, blocks_in, '1);
+    expect_register(REG_BLOCKS_OUT, blocks_out, '1);
+    expect_register(REG_STALL_CYCLES, stall_cycles, '1);
+  endtask
+
+  // A counter read under traffic lies between the counts at sending and at reply
+  task automatic expect_counter_between(input logic [7:0] address, ref int count);
+    int low;
+    logic [31:0] value;
+    low = count;
+    reg_read(address, value);
+    if (int'(value) < low || int'(value) > count) begin
+      fail($sformatf("register %h reads %0d under traffic, expected %0d to %0d", address, value, low, count));
+    end
+  endtask
+
+  // Throughput of a run in which the intake never waits and out_ready is 1
+  task automatic report_throughput(input bit figures);
+    longint worst;
+    longint start_cycle;
+    longint end_cycle;
+    longint from;
+    longint to;
+    int     measured;
+    int     count;
+    int     dry;
+    real    samples;
+    real    rate;
+
+    count = block_number;
+    if (count < 2 * lanes) begin
+      fail($sformatf("%0d blocks are too few to measure %0d lanes", count, lanes));
+      return;
+    end
+
+    // block cycles, between last beats of consecutive blocks of a lane
+    worst = 0;
+    measured = 0;
+    for (int n = lanes; n < count; n++) begin
+      if (in_done_cycle[n] + 4 <= out_done_cycle[n - lanes]) begin
+        if (out_done_cycle[n] - out_done_cycle[n - lanes] > worst) begin
+          worst = out_done_cycle[n] - out_done_cycle[n - lanes];
+        end
+        measured++;
+      end
+    end
+    if (measured == 0) begin
+      fail("every lane waited for input, no block measured");
+    end
+
+    // steady state, from every lane busy until the first lane runs dry
+    from = in_done_cycle[lanes - 1];
+    dry = count - 1;
+    for (int n = count - lanes; n < count; n++) begin
+      if (out_done_cycle[n] < out_done_cycle[dry]) begin
+        dry = n;
+      end
+    end
+    to = out_done_cycle[dry];
+    if (to <= from) begin
+      fail("no cycle with every lane busy");
+      return;
+    end
+
+    // samples coded in that window, each block taken as coded at an even pace
+    samples = 0.0;
+    for (int n = 0; n < count; n++) begin
+      start_cycle = in_done_cycle[n];
+      if (n >= lanes && out_done_cycle[n - lanes] > start_cycle) begin
+        start_cycle = out_done_cycle[n - lanes];
+      end
+      end_cycle = out_done_cycle[n];
+      if (end_cycle > start_cycle && end_cycle > from && start_cycle < to) begin
+        samples += 1024.0 * real'((end_cycle < to ? end_cycle : to) - (start_cycle > from ? start_cycle : from)) / real'(end_cycle - start_cycle);
+      end
+    end
+    rate = 1000.0 * samples / real'(to - from);
+
+    $display("throughput: %0d blocks, %0d measured, steady state from cycle %0d to %0d", count, measured, from, to);
+    if (figures) begin
+      $display("FIGURE block_cycles %0d", worst);
+      $display("FIGURE samples_per_kcycle %0d", longint'(rate));
+      $display("FIGURE lanes %0d", lanes);
+    end else begin
+      $display("FIGURE busy_from_ns %0d", longint'(in_done_ns[lanes - 1]));
+      $display("FIGURE busy_to_ns %0d", longint'(out_done_ns[dry]));
+    end
+  endtask
+
+  // Resets, released at times unrelated to either clock
+  task automatic core_reset_fall();
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_rise();
+    #(period_ns * 0.61);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running();
+    while (!(rst_n && core_high_edges >= RESET_ENDS)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Return where a beat queued now is driven in the next ring cycle
+  task automatic ring_first_cycle();
+    #0.01;
+    if (!ring_clk) begin
+      @(posedge ring_clk);
+      #0.5;
+    end
+  endtask
+
+  task automatic wait_ring_running();
+    while (!(ring_rst_n && ring_high_edges >= RESET_ENDS)) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // Stop the intake inside a block and hold the codestream, ahead of a core reset
+  task automatic quiet_ports(input int stop_beat);
+    longint start;
+    ready_pct = 10;
+    intake_stop_at = stop_beat;
+    start = cycle;
+    while (!(intake_busy && intake_beat == stop_beat && !in_valid)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("intake did not reach beat %0d of a block", stop_beat));
+        $fatal(1, "watchdog");
+      end
+    end
+    ready_low = 1'b1;
+    start = cycle;
+    while (!out_valid) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("no codestream beat waiting ahead of the core reset");
+        $fatal(1, "watchdog");
+      end
+    end
+    core_cycles(2);
+  endtask
+
+  // Power-on reset of both domains, then the lane count from ID
+  task automatic power_on();
+    logic [31:0] id;
+    #(ring_phase_ns + 60.0);
+    fork
+      begin
+        @(negedge ring_clk);
+        #(3.3);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        @(negedge clk);
+        core_reset_rise();
+      end
+    join
+    wait_ring_running();
+    wait_core_running();
+
+    // lanes from ID, before any block
+    reg_read(REG_ID, id);
+    lanes = int'(id[11:8]);
+    if (id[31:12] != 20'hEBC00 || id[7:0] != 8'h01 || lanes < 1 || lanes > 4) begin
+      fail($sformatf("ID reads %h", id));
+      $fatal(1, "no lane count");
+    end
+    $display("ID %h: %0d lanes", id, lanes);
+    ring_cycles(NODE_SEES_RESET + 2);
+    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+  endtask
+
+  // Runs
+
+  // natural-image workload: throughput figures
+  task automatic run_natural();
+    load_case("natural");
+    cycle_limit = 400000;
+    ready_pct = 100;
+    intake_gap_pct = 0;
+    enqueue("natural", case_block["natural"].size(), 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    report_throughput(1'b1);
+    expect_counters();
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+  endtask
+
+  // dense planes in every lane: functional peak power
+  task automatic run_dense();
+    load_case("dense");
+    cycle_limit = 400000;
+    ready_pct = 100;
+    intake_gap_pct = 0;
+    enqueue("dense", case_block["dense"].size(), 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    report_throughput(1'b0);
+    expect_counters();
+  endtask
+
+  // every directed block at full rate
+  task automatic run_directed();
+    load_case("directed");
+    cycle_limit = 400000;
+    ready_pct = 100;
+    intake_gap_pct = 0;
+    enqueue("directed", case_block["directed"].size(), 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_counters();
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+  endtask
+
+  // random out_ready and intake gaps, with long output stalls
+  task automatic run_backpressure();
+    int short_count;
+    load_case("short");
+    load_case("directed");
+    cycle_limit = 600000;
+    short_count = case_block["short"].size();
+    enqueue("short", short_count, 0, LAST_NORMAL);
+    enqueue("directed", case_block["directed"].size(), 0, LAST_NORMAL);
+    enqueue("short", short_count, 1, LAST_NORMAL);
+    while (!traffic_done()) begin
+      case ($urandom_range(5))
+        0: ready_pct = 0;
+        1: ready_pct = 10;
+        2: ready_pct = 50;
+        3: ready_pct = 90;
+        default: ready_pct = 100;
+      endcase
+      intake_gap_pct = $urandom_range(2) * 30;
+      core_cycles($urandom_range(1500, 100));
+    end
+    ready_pct = 100;
+    wait_traffic_done(40000);
+    expect_counters();
+  endtask
+
+  // Core reset alone in mid-traffic, with ring accesses during and right after it
+  task automatic core_reset_mid_traffic(input int stop_beat);
+    logic [31:0] scratch;
+    logic [31:0] value;
+    bit refused;
+
+    quiet_ports(stop_beat);
+    core_reset_fall();
+
+    // during reset: ring registers answer, core registers are refused
+    core_cycles(RESET_ACTS);
+    ring_cycles(NODE_SEES_RESET + 1);
+    expect_register(REG_ID, {20'hEBC00, 4'(lanes), 8'h01}, '1);
+    expect_register(REG_RING_STATUS, 32'h1, 32'h1);
+    expect_refused(1'b0, REG_SCRATCH);
+    expect_refused(1'b1, REG_CONTROL);
+    expect_refused(1'b0, REG_BLOCKS_IN);
+    reg_access(1'b1, REG_SCRATCH, 32'hC0DE_0001, value, refused);
+    if (!refused) begin
+      fail("write of SCRATCH accepted in core reset");
+    end
+
+    // traffic in the first cycle after reset ends
+    intake_stop_at = -1;
+    ready_low = 1'b0;
+    ready_pct = 70;
+    enqueue("short", 2 * lanes + 1, stop_beat, LAST_NORMAL);
+    @(negedge clk);
+    core_reset_rise();
+
+    // ring write in the first ring cycle after reset ends
+    wait_core_running();
+    ring_first_cycle();
+    scratch = $urandom;
+    reg_access(1'b1, REG_SCRATCH, scratch, value, refused);
+    if (refused) begin
+      scratch = 32'h0;
+    end
+    ring_cycles(NODE_SEES_RESET + 2);
+    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+    expect_register(REG_SCRATCH, scratch, '1);
+    expect_register(REG_CONTROL, 32'h0, '1);
+    expect_counter_between(REG_BLOCKS_IN, blocks_in);
+
+    wait_traffic_done(40000);
+    expect_counters();
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+  endtask
+
+  // Ring write racing a core reset: error or done, never performed after the reset
+  task automatic core_reset_racing_write(input int delay);
+    logic [47:0] reply;
+    bit replied;
+    logic [31:0] written;
+    logic [31:0] value;
+    bit refused;
+    int target;
+
+    reg_write(REG_SCRATCH, 32'h1357_9BDF);
+    written = $urandom;
+    target = ring_sent + 3;
+    fork
+      ring_frame({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), written}, 0, reply, replied);
+      begin
+        while (ring_sent < target) begin
+          @(negedge clk);
+        end
+        core_cycles(delay);
+        core_reset_fall();
+        ring_cycles(2 * NODE_SEES_RESET);
+        @(negedge clk);
+        core_reset_rise();
+      end
+    join
+    if (!replied || reply[42] != 1'b1 || reply[31:0] != written) begin
+      fail($sformatf("write racing a core reset %0d cycles after its last beat came back as %h", delay, reply));
+    end
+
+    // the first ring cycle after reset ends, on every other delay
+    wait_core_running();
+    if (delay % 2 == 1) begin
+      ring_first_cycle();
+      written = $urandom;
+      reg_access(1'b1, REG_SCRATCH, written, value, refused);
+      ring_cycles(NODE_SEES_RESET + 2);
+      expect_register(REG_SCRATCH, refused ? 32'h0 : written, '1);
+    end else begin
+      ring_cycles(NODE_SEES_RESET + 2);
+      expect_register(REG_SCRATCH, 32'h0, '1);
+    end
+    ring_cycles(8);
+    expect_register(REG_SCRATCH, delay % 2 == 1 && !refused ? written : 32'h0, '1);
+  endtask
+
+  task automatic run_core_reset();
+    int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 11, 13, 16, 19, 23, 27, 32, 38, 45};
+    load_case("short");
+    cycle_limit = 300000;
+    ready_pct = 60;
+    intake_gap_pct = 20;
+    enqueue("short", 2 * lanes + 2, 0, LAST_NORMAL);
+    wait_blocks_in(lanes + 1, 40000);
+    core_reset_mid_traffic(100);
+
+    ready_pct = 40;
+    enqueue("short", 2 * lanes + 2, 1, LAST_NORMAL);
+    wait_blocks_in(blocks_in + lanes, 40000);
+    core_reset_mid_traffic(201);
+
+    ready_pct = 100;
+    intake_gap_pct = 0;
+    foreach (delays[i]) begin
+      core_reset_racing_write(delays[i]);
+    end
+
+    enqueue("short", 2 * lanes, 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_counters();
+  endtask
+
+  // Ring reset alone during a core-register write. The write either reached
+  // the core or is never performed; coding goes on meanwhile.
+  task automatic ring_reset_racing_write(input int offset, inout logic [31:0] scratch);
+    logic [47:0] reply;
+    bit replied;
+    logic [31:0] written;
+    logic [31:0] first;
+    logic [31:0] second;
+    int target;
+
+    written = $urandom;
+    target = ring_sent + (offset < 0 ? 3 + offset : 3);
+    ring_rx.delete();
+    ring_rx_edge.delete();
+    ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), written}, 0);
+    while (ring_sent < target) begin
+      @(negedge ring_clk);
+    end
+    ring_cycles(offset < 0 ? 0 : offset);
+    #(1.7);
+    ring_rst_n = 1'b0;
+    ring_tx.delete();
+
+    // a frame sent in reset is never taken
+    ring_cycles(RESET_ACTS + 1);
+    ring_tx_gate = 1'b0;
+    ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hDEAD_0000 | 32'(offset)}, 0);
+    ring_cycles(5);
+    ring_tx_gate = 1'b1;
+
+    // a frame was complete before the reset only if the write was done
+    replied = ring_rx.size() > 0;
+    reply = replied ? ring_rx[0] : '0;
+    ring_rx.delete();
+    ring_rx_edge.delete();
+
+    // the read is queued now and goes in the first ring cycle after reset
+    #(2.9);
+    ring_rst_n = 1'b1;
+    reg_read(REG_SCRATCH, first);
+    if (first != scratch && first != written) begin
+      fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", first, scratch, written));
+    end
+    if (replied && (reply[41] || first != written)) begin
+      fail($sformatf("write returned as %h before the ring reset, SCRATCH reads %h", reply, first));
+    end
+    ring_cycles(12);
+    reg_read(REG_SCRATCH, second);
+    if (second != first) begin
+      fail($sformatf("SCRATCH changed from %h to %h after a ring reset", first, second));
+    end
+    scratch = first;
+  endtask
+
+  task automatic run_ring_reset();
+    int offsets[$] = '{-2, -1, 0, 1, 2, 3, 4, 5, 6, 8, 10};
+    logic [31:0] scratch;
+    load_case("short");
+    cycle_limit = 300000;
+    ready_pct = 70;
+    intake_gap_pct = 10;
+    scratch = 32'h2468_ACE0;
+    reg_write(REG_SCRATCH, scratch);
+    foreach (offsets[i]) begin
+      if (send_queue.size() < 2) begin
+        enqueue("short", 4, i, LAST_NORMAL);
+      end
+      ring_reset_racing_write(offsets[i], scratch);
+    end
+    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+    expect_register(REG_CONTROL, 32'h0, '1);
+    wait_traffic_done(40000);
+    expect_counters();
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+  endtask
+
+  // Every register and frame kind
+  task automatic run_ring();
+    logic [7:0]  unknown[$] = '{8'h02, 8'h03, 8'h0F, 8'h16, 8'h17, 8'h20, 8'h7F, 8'h80, 8'hFF};
+    logic [7:0]  read_only[$] = '{REG_ID, REG_RING_STATUS, REG_STATUS, REG_BLOCKS_IN, REG_BLOCKS_OUT, REG_STALL_CYCLES};
+    logic [31:0] patterns[$] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0001, 32'h8000_0000};
+    logic [47:0] frame;
+    logic [47:0] reply;
+    bit          replied;
+    logic [31:0] scratch;
+    logic [31:0] value;
+    int          hop;
+
+    load_case("short");
+    cycle_limit = 300000;
+
+    // reset values
+    expect_register(REG_CONTROL, 32'h0, '1);
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_BLOCKS_IN, 32'h0, '1);
+    expect_register(REG_BLOCKS_OUT, 32'h0, '1);
+    expect_register(REG_STALL_CYCLES, 32'h0, '1);
+    expect_register(REG_SCRATCH, 32'h0, '1);
+
+    // SCRATCH
+    foreach (patterns[i]) begin
+      reg_write(REG_SCRATCH, patterns[i]);
+      expect_register(REG_SCRATCH, patterns[i], '1);
+    end
+    scratch = $urandom;
+    reg_write(REG_SCRATCH, scratch);
+
+    // refused: unknown addresses and read-only registers
+    foreach (unknown[i]) begin
+      expect_refused(1'b0, unknown[i]);
+      expect_refused(1'b1, unknown[i]);
+    end
+    foreach (read_only[i]) begin
+      expect_refused(1'b1, read_only[i]);
+    end
+    expect_register(REG_ID, {20'hEBC00, 4'(lanes), 8'h01}, '1);
+    expect_register(REG_BLOCKS_IN, 32'h0, '1);
+    expect_register(REG_SCRATCH, scratch, '1);
+
+    // frames for other nodes pass with the hop count decremented
+    for (int i = 0; i < 6; i++) begin
+      hop = i == 0 ? 15 : $urandom_range(15, 1);
+      frame = {header(hop, 1'($urandom), 1'b0, 1'b0, i < 3 ? REG_SCRATCH : 8'($urandom)), 32'($urandom)};
+      ring_frame(frame, 3, reply, replied);
+      if (!replied || reply != {4'(hop - 1), frame[43:0]}) begin
+        fail($sformatf("frame %h for a later node came back as %h", frame, reply));
+      end
+    end
+
+    // done frames pass unchanged
+    for (int i = 0; i < 6; i++) begin
+      frame = {header($urandom_range(15), 1'($urandom), 1'b1, 1'($urandom), i < 3 ? REG_SCRATCH : 8'($urandom)), 32'($urandom)};
+      ring_frame(frame, 3, reply, replied);
+      if (!replied || reply != frame) begin
+        fail($sformatf("done frame %h came back as %h", frame, reply));
+      end
+    end
+    expect_register(REG_SCRATCH, scratch, '1);
+
+    // a frame cut short by a new start is dropped, stray beats are ignored
+    ring_tx.push_back({2'b11, header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH)});
+    ring_tx.push_back({2'b10, 16'hBAD0});
+    ring_cycles(4);
+    reg_read(REG_SCRATCH, value);
+    if (value != scratch) begin
+      fail($sformatf("a cut frame changed SCRATCH to %h", value));
+    end
+    ring_tx.push_back({2'b10, 16'hBAD1});
+    ring_tx.push_back({2'b10, 16'hBAD2});
+    ring_tx.push_back({2'b10, 16'hBAD3});
+    ring_cycles(4 + FORWARD_LIMIT);
+    expect_register(REG_SCRATCH, scratch, '1);
+
+    // hold stops the intake, blocks already taken still leave
+    reg_write(REG_CONTROL, 32'h1);
+    expect_register(REG_CONTROL, 32'h1, '1);
+    core_cycles(4);
+    in_ready_must_be_low = 1'b1;
+    enqueue("short", 2, 0, LAST_NORMAL);
+    core_cycles(400);
+    if (blocks_in != 0 || block_number != 0) begin
+      fail("intake took a block while CONTROL.hold was 1");
+    end
+    in_ready_must_be_low = 1'b0;
+    reg_write(REG_CONTROL, 32'h0);
+    wait_traffic_done(40000);
+    expect_counters();
+
+    // lane busy while blocks cannot leave, stall cycles counted
+    ready_low = 1'b1;
+    enqueue("short", lanes, 2, LAST_NORMAL);
+    wait_blocks_in(2 + lanes, 40000);
+    core_cycles(50);
+    expect_register(REG_STATUS, 32'((1 << lanes) - 1), STATUS_MASK);
+    expect_counter_between(REG_STALL_CYCLES, stall_cycles);
+    ready_low = 1'b0;
+    wait_traffic_done(40000);
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_counters();
+
+    // counters under random traffic
+    ready_pct = 50;
+    intake_gap_pct = 30;
+    enqueue("short", 3 * lanes, 1, LAST_NORMAL);
+    for (int i = 0; i < 4; i++) begin
+      expect_counter_between(REG_BLOCKS_IN, blocks_in);
+      expect_counter_between(REG_BLOCKS_OUT, blocks_out);
+      expect_counter_between(REG_STALL_CYCLES, stall_cycles);
+    end
+    wait_traffic_done(40000);
+    expect_counters();
+
+    // clear, alone and with hold
+    reg_write(REG_CONTROL, 32'h2);
+    blocks_in = 0;
+    blocks_out = 0;
+    stall_cycles = 0;
+    expect_register(REG_CONTROL, 32'h0, '1);
+    expect_counters();
+    reg_write(REG_CONTROL, 32'h3);
+    expect_register(REG_CONTROL, 32'h1, '1);
+    reg_write(REG_CONTROL, 32'h0);
+    expect_register(REG_SCRATCH, scratch, '1);
+    ready_pct = 100;
+    intake_gap_pct = 0;
+    enqueue("short", 1, 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_counters();
+  endtask
+
+  // in_last wrong: early, missing and extra; blocks still end after 256 beats
+  task automatic error_block(input int mode, input int first);
+    enqueue("short", 1, first, mode);
+    enqueue("short", 1, first + 1, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    expect_counters();
+    reg_write(REG_CONTROL, 32'h2);
+    blocks_in = 0;
+    blocks_out = 0;
+    stall_cycles = 0;
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+  endtask
+
+  task automatic run_frame_error();
+    load_case("short");
+    cycle_limit = 300000;
+    ready_pct = 80;
+    intake_gap_pct = 10;
+    enqueue("short", lanes + 1, 0, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_counters();
+
+    error_block(LAST_EARLY, 1);
+
+    // the flag is sticky across good blocks
+    enqueue("short", 1, 0, LAST_MISSING);
+    enqueue("short", 2, 1, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    enqueue("short", 1, 2, LAST_NORMAL);
+    wait_traffic_done(40000);
+    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    expect_counters();
+    reg_write(REG_CONTROL, 32'h2);
+    blocks_in = 0;
+    blocks_out = 0;
+    stall_cycles = 0;
+    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+
+    error_block(LAST_EXTRA, 2);
+    error_block(LAST_MISSING, 3);
+    error_block(LAST_EARLY, 0);
+  endtask
+
+  // Main sequence
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+
+    power_on();
+    case (test_name)
+      "natural": run_natural();
+      "dense": run_dense();
+      "directed": run_directed();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ring": run_ring();
+      "frame_error": run_frame_error();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $fatal(1, "unknown test");
+      end
+    endcase
+
+    // nothing left over
+    core_cycles(20);
+    if (out_valid) begin
+      fail("codestream beat left over at the end");
+    end
+    if (ring_rx.size() != 0) begin
+      fail($sformatf("frame %h came back unasked", ring_rx[0]));
+    end
+    $display("%s: %0d blocks, %0d cycles", test_name, block_number, cycle);
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "bench failed");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
