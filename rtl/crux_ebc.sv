@@ -222,7 +222,9 @@ module crux_ebc
   logic [31:0] register_read_data;
   logic        register_error;
 
-  ebc_ring_node u_ring_node (
+  ebc_ring_node #(
+    .LANES (LANES)
+  ) u_ring_node (
     .ring_clk            (ring_group_clk),
     .ring_reset          (ring_reset),
     .ring_in_valid       (ring_in_valid),
