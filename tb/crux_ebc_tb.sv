@@ -1109,8 +1109,9 @@ module crux_ebc_tb;
     expect_register(REG_STATUS, 32'h0, STATUS_MASK);
   endtask
 
-  // Ring write racing a core reset: error or done, never performed after the reset
-  task automatic core_reset_racing_write(input int delay);
+  // Ring write racing a core reset: error or done, never performed after the
+  // reset. A short reset ends before the node can have seen it.
+  task automatic core_reset_racing_write(input int delay, input bit short_reset);
     logic [47:0] reply;
     bit replied;
     logic [31:0] written;
@@ -1129,8 +1130,12 @@ module crux_ebc_tb;
         end
         core_cycles(delay);
         core_reset_fall();
-        ring_cycles(2 * NODE_SEES_RESET);
-        @(negedge clk);
+        if (short_reset) begin
+          core_cycles(RESET_ACTS + 1);
+        end else begin
+          ring_cycles(2 * NODE_SEES_RESET);
+          @(negedge clk);
+        end
         core_reset_rise();
       end
     join
@@ -1155,7 +1160,7 @@ module crux_ebc_tb;
   endtask
 
   task automatic run_core_reset();
-    int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 11, 13, 16, 19, 23, 27, 32, 38, 45};
+    int delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 11, 13, 16, 18, 19, 20, 21, 22, 23, 27, 32, 38, 45};
     load_case("short");
     cycle_limit = 300000;
     ready_pct = 60;
@@ -1172,7 +1177,8 @@ module crux_ebc_tb;
     ready_pct = 100;
     intake_gap_pct = 0;
     foreach (delays[i]) begin
-      core_reset_racing_write(delays[i]);
+      core_reset_racing_write(delays[i], 1'b0);
+      core_reset_racing_write(delays[i], 1'b1);
     end
 
     enqueue("short", 2 * lanes, 0, LAST_NORMAL);
@@ -1182,7 +1188,7 @@ module crux_ebc_tb;
 
   // Ring reset alone during a core-register write. The write either reached
   // the core or is never performed; coding goes on meanwhile.
-  task automatic ring_reset_racing_write(input int offset, inout logic [31:0] scratch);
+  task automatic ring_reset_racing_write(input int offset, input bit short_reset, inout logic [31:0] scratch);
     logic [47:0] reply;
     bit replied;
     logic [31:0] written;
@@ -1205,10 +1211,12 @@ module crux_ebc_tb;
 
     // a frame sent in reset is never taken
     ring_cycles(RESET_ACTS + 1);
-    ring_tx_gate = 1'b0;
-    ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hDEAD_0000 | 32'(offset)}, 0);
-    ring_cycles(5);
-    ring_tx_gate = 1'b1;
+    if (!short_reset) begin
+      ring_tx_gate = 1'b0;
+      ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hDEAD_0000 | 32'(offset)}, 0);
+      ring_cycles(5);
+      ring_tx_gate = 1'b1;
+    end
 
     // a frame was complete before the reset only if the write was done
     replied = ring_rx.size() > 0;
@@ -1247,7 +1255,8 @@ module crux_ebc_tb;
       if (send_queue.size() < 2) begin
         enqueue("short", 4, i, LAST_NORMAL);
       end
-      ring_reset_racing_write(offsets[i], scratch);
+      ring_reset_racing_write(offsets[i], 1'b0, scratch);
+      ring_reset_racing_write(offsets[i], 1'b1, scratch);
     end
     expect_register(REG_RING_STATUS, 32'h0, 32'h1);
     expect_register(REG_CONTROL, 32'h0, '1);
