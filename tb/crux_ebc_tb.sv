@@ -1278,6 +1278,7 @@ module crux_ebc_tb;
     int          hop;
 
     load_case("short");
+    load_case("natural");
     cycle_limit = 300000;
 
     // reset values
@@ -1357,9 +1358,10 @@ module crux_ebc_tb;
     wait_traffic_done(40000);
     expect_counters();
 
-    // lane busy while blocks cannot leave, stall cycles counted
+    // Lane busy while blocks cannot leave, stall cycles counted. The blocks
+    // are large, so that none fits into the queues on its way out.
     ready_low = 1'b1;
-    enqueue("short", lanes, 2, LAST_NORMAL);
+    enqueue("natural", lanes, 0, LAST_NORMAL);
     wait_blocks_in(2 + lanes, 40000);
     core_cycles(50);
     expect_register(REG_STATUS, 32'((1 << lanes) - 1), STATUS_MASK);
