@@ -1447,28 +1447,90 @@ module crux_ebc_tb;
     error_block(LAST_EARLY, 0);
   endtask
 
+  // Each run is a process of its own, which keeps the generated code of any
+  // one process small enough to compile quickly.
+  string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error"};
+  bit    run_started = 1'b0;
+  bit    run_finished = 1'b0;
+
+  initial begin : natural
+    wait (run_started);
+    if (test_name == "natural") begin
+      run_natural();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : dense
+    wait (run_started);
+    if (test_name == "dense") begin
+      run_dense();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : directed
+    wait (run_started);
+    if (test_name == "directed") begin
+      run_directed();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : backpressure
+    wait (run_started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : core_reset
+    wait (run_started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : ring_reset
+    wait (run_started);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : ring
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : frame_error
+    wait (run_started);
+    if (test_name == "frame_error") begin
+      run_frame_error();
+      run_finished = 1'b1;
+    end
+  end
+
   // Main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    if (runs.find_first_index(name) with (name == test_name) .size() == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      $fatal(1, "unknown test");
+    end
 
     power_on();
-    case (test_name)
-      "natural": run_natural();
-      "dense": run_dense();
-      "directed": run_directed();
-      "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ring": run_ring();
-      "frame_error": run_frame_error();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        $fatal(1, "unknown test");
-      end
-    endcase
+    run_started = 1'b1;
+    wait (run_finished);
 
     // nothing left over
     core_cycles(20);
