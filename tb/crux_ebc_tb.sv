@@ -1276,6 +1276,9 @@ module crux_ebc_tb;
     logic [31:0] scratch;
     logic [31:0] value;
     int          hop;
+    int          sent_count[3];
+    int          back_count[3];
+    int          end_count[3];
 
     load_case("short");
     load_case("natural");
@@ -1343,6 +1346,17 @@ module crux_ebc_tb;
     ring_cycles(4 + FORWARD_LIMIT);
     expect_register(REG_SCRATCH, scratch, '1);
 
+    // a frame that arrives while the node holds one is dropped
+    ring_push({header(0, 1'b0, 1'b0, 1'b0, REG_SCRATCH), 32'($urandom)}, 0);
+    ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hFEED_0001}, 0);
+    ring_cycles(6 + 2 * FORWARD_LIMIT);
+    if (ring_rx.size() != 1 || ring_rx[0][47:32] != header(0, 1'b0, 1'b1, 1'b0, REG_SCRATCH) || ring_rx[0][31:0] != scratch) begin
+      fail($sformatf("%0d frames came back from a read followed at once by a write, the first %h", ring_rx.size(), ring_rx.size() > 0 ? ring_rx[0] : '0));
+    end
+    ring_rx.delete();
+    ring_rx_edge.delete();
+    expect_register(REG_SCRATCH, scratch, '1);
+
     // hold stops the intake, blocks already taken still leave
     reg_write(REG_CONTROL, 32'h1);
     expect_register(REG_CONTROL, 32'h1, '1);
@@ -1381,6 +1395,27 @@ module crux_ebc_tb;
       expect_counter_between(REG_STALL_CYCLES, stall_cycles);
     end
     wait_traffic_done(40000);
+    expect_counters();
+
+    // Clear under traffic: what is counted afterwards lies between the
+    // events since the write was sent and those since it came back.
+    enqueue("short", 2 * lanes, 2, LAST_NORMAL);
+    core_cycles(300);
+    sent_count = '{blocks_in, blocks_out, stall_cycles};
+    reg_write(REG_CONTROL, 32'h2);
+    back_count = '{blocks_in, blocks_out, stall_cycles};
+    wait_traffic_done(40000);
+    end_count = '{blocks_in, blocks_out, stall_cycles};
+    foreach (end_count[i]) begin
+      reg_read(REG_BLOCKS_IN + 8'(i), value);
+      if (int'(value) < end_count[i] - back_count[i] || int'(value) > end_count[i] - sent_count[i]) begin
+        fail($sformatf("register %h reads %0d after a clear under traffic, expected %0d to %0d", REG_BLOCKS_IN + 8'(i), value, end_count[i] - back_count[i], end_count[i] - sent_count[i]));
+      end
+      end_count[i] = int'(value);
+    end
+    blocks_in = end_count[0];
+    blocks_out = end_count[1];
+    stall_cycles = end_count[2];
     expect_counters();
 
     // clear, alone and with hold
