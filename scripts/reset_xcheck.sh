@@ -6,12 +6,9 @@ set -eu
 
 # The simulator command comes from tools/ through SIM.
 simulate() {
-  if [ -z "${SIM:-}" ]; then
-    echo "reset_xcheck: SIM is not set; it names the simulator command" >&2
-    exit 2
-  fi
   $SIM "$@"
 }
+: "${SIM:?reset_xcheck: set SIM to the simulator command}"
 
 cd "$(dirname "$0")/.."
 work=${WORK:-build/reset_xcheck}
