@@ -164,10 +164,24 @@ Blocks are framed by count. ``in_last`` must be 1 on beat 255 and 0 on every
 other beat. A mismatch sets the sticky ``frame_error`` flag in ``STATUS`` and
 changes nothing else: the block still ends after its 256th beat.
 
-Block ``n`` after reset goes to lane ``n mod LANES``. ``in_ready`` is 0 while
-the core is in reset, while ``CONTROL.hold`` is 1, and while the lane of the
-next block has no free buffer bank. Each lane has two banks, so a lane can
-hold the block it codes and one more.
+Block ``n`` after reset goes to lane ``n mod LANES``. Each lane has two
+buffer banks, so a lane can hold the block it codes and one more. A bank is
+taken when the first beat of a block for that lane is taken, and it is free
+again when the lane has finished its last sweep of that block.
+
+``in_ready`` comes straight from a register and is decided one cycle ahead.
+It is 0 in these cases:
+
+- during a core reset, as given under Resets,
+- from the second ``clk`` cycle after a write sets ``CONTROL.hold`` until the
+  second cycle after a write clears it, also in the middle of a block,
+- before the first beat of a block whose lane has no free bank.
+
+Because the intake cannot yet know whether the beat in the current cycle is
+taken, ``in_ready`` can also drop to 0 for single cycles while the last beat
+of a block is awaited and the next lane has no free bank. Within a block, and
+at the start of a block whose lane has a free bank, the intake takes one beat
+per cycle.
 
 Codestream
 ----------
@@ -263,15 +277,34 @@ sends the three beats on consecutive ``ring_clk`` cycles.
   access sets error and leaves the data beats as received.
 
 The ring carries one frame at a time: the controller sends the next frame only
-after the previous one has come back. A frame that arrives while the node still
-holds one is dropped. The node forwards a frame within 24 ``ring_clk`` cycles
-of its last beat.
+after the previous one has come back. The node holds a frame from the cycle
+after its last beat arrives until it has sent the frame's last beat, and
+ignores every beat that arrives meanwhile, so a frame sent into a busy node is
+dropped.
+
+``ID`` and ``RING_STATUS`` are answered by the node itself. Every other
+address is passed to the core registers through a handshake across the two
+clock domains. When the last beat of a frame is on ``ring_in`` in cycle
+``c``, the first beat of the forwarded frame is on ``ring_out`` in these
+cycles (with ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - First beat out
+   * - passed on, done, for ``ID`` or ``RING_STATUS``, or refused because the
+       node sees the core in reset
+     - ``c + 3``
+   * - core register
+     - ``c + 7`` or ``c + 8``, depending on how the synchronizers resolve
 
 Registers
 ~~~~~~~~~
 
 Registers are 32 bits wide and addressed by word. Access to an address not
-listed, and a write to a read-only register, is refused with the error flag.
+listed, and a write to a read-only register, is refused with the error flag
+and changes nothing. Unused bits read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -301,13 +334,15 @@ listed, and a write to a read-only register, is refused with the error flag.
      - 0
      - bit 0 ``hold``: 1 holds ``in_ready`` at 0. Bit 1 ``clear``: writing 1
        clears ``STATUS.frame_error`` and the three counters, and reads 0.
+       The same write sets ``hold`` from bit 0.
    * - 0x11
      - ``STATUS``
      - R
      - core
      - 0
-     - bits 3:0: lane busy (a lane holds a block that has not fully left).
-       Bit 8: ``frame_error``, sticky.
+     - bit ``l`` for ``l`` below ``LANES``: lane ``l`` holds a block whose
+       last segment word has not yet left the lane. Bit 8: ``frame_error``,
+       sticky.
    * - 0x12
      - ``BLOCKS_IN``
      - R
@@ -319,7 +354,7 @@ listed, and a write to a read-only register, is refused with the error flag.
      - R
      - core
      - 0
-     - blocks whose last beat has left the codestream port, modulo 2^32
+     - blocks whose last segment word has left their lane, modulo 2^32
    * - 0x14
      - ``STALL_CYCLES``
      - R
@@ -334,39 +369,69 @@ listed, and a write to a read-only register, is refused with the error flag.
      - free for software
 
 A read of a core register returns its value in the core cycle in which the
-request reaches the core. A write takes effect in that cycle. An event that
-meets a ``CONTROL.clear`` write in the same core cycle is not counted, and a
-frame error that meets it leaves ``frame_error`` at 0.
+request reaches the core. A write takes effect in that cycle.
+
+The counters and ``STATUS`` follow the ports a few ``clk`` cycles late. A
+block is in ``BLOCKS_IN`` after the third ``clk`` edge that follows the
+taking of its last beat, and a wrong ``in_last`` sets ``frame_error`` after
+the third edge that follows the taking of that beat. A cycle with
+``out_valid`` at 1 and ``out_ready`` at 0 is in ``STALL_CYCLES`` after the
+second edge that follows it. ``BLOCKS_OUT`` and the lane busy bits can run
+ahead of the codestream port by the two beats of the output queue, so once
+the port has been idle for four ``clk`` cycles, ``BLOCKS_OUT`` equals the
+number of blocks whose last beat has left the port.
+
+An event that reaches a counter in the cycle of a ``CONTROL.clear`` write is
+not counted, and a frame error that reaches the flag in that cycle leaves
+``frame_error`` at 0.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the port, and each is
-synchronized into its own clock. A reset takes effect two edges of its clock
-after the reset input falls and ends two to three edges after it rises.
+synchronized into its own clock. The synchronized reset follows its input two
+edges of its clock later, or three when the synchronizer resolves late. A
+reset input must stay low for at least two cycles of its clock, because a
+shorter pulse can be missed.
 
 Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
-- ``in_ready`` and ``out_valid`` are 0 from the third ``clk`` edge after
-  ``rst_n`` falls until reset ends. No transfer is taken or offered.
+- ``in_ready`` and ``out_valid`` are 0 after the fourth ``clk`` edge that
+  follows the fall of ``rst_n``. A transfer can still happen at that edge,
+  and none happens after it until reset ends. ``in_ready`` stays 0 up to the
+  fourth edge that follows the rise of ``rst_n`` (the fifth when the
+  synchronizer resolves late).
 - Every block that was taken, coded or sent is dropped. After reset the
   next block goes to lane 0 and the first beat that leaves is its first beat.
 - Core registers return to their reset values.
-- The ring keeps working. ``ID`` and ``RING_STATUS`` answer as usual. A frame
-  for a core register is answered with done and error, and is not performed,
-  while the node sees the core in reset. The node sees it at most 4
-  ``ring_clk`` cycles after the core enters reset and until at most 4
-  ``ring_clk`` cycles after it leaves. A core-register access that was in
-  flight when the core reset came is answered with error and is never
-  performed later.
+- The ring keeps working, and ``ID`` and ``RING_STATUS`` answer as usual.
+  While the node sees the core in reset (``RING_STATUS`` bit 0 at 1), it
+  answers every core-register frame with done and error, leaves its data
+  beats as received and does not perform it. With ``clk`` at 850 MHz the
+  node sees the core in reset after the fourth ``ring_clk`` edge that follows
+  the fall of ``rst_n`` at the latest. It sees it out of reset after the
+  fourth ``ring_clk`` edge that follows the rise of ``rst_n`` or after the
+  eighth edge that follows its fall, whichever is later.
+- A core-register frame whose last beat is sampled at or after the edge from
+  which the node sees the core out of reset is performed normally. An earlier
+  one can still be refused.
+- An access in flight when the core reset comes is answered with error, or
+  without error when the node had already seen it performed. Either way the
+  reset clears its effect, and it is never performed after the reset.
 
 Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 
-- The node accepts and forwards nothing, and ``ring_out_valid`` is 0. A frame
-  that it held is dropped.
-- Coding goes on. Core registers keep their values, except that a
-  core-register write that had not yet reached the core is never performed.
-  A write that had reached the core stays done.
+- ``ring_out_valid``, ``ring_out_sof`` and ``ring_out_data`` are 0 after the
+  third ``ring_clk`` edge that follows the fall of ``ring_rst_n``. A frame
+  that the node held is dropped. A frame that it was sending is cut short,
+  and the next node drops it when the next frame starts.
+- The node ignores beats sampled at the first ``ring_clk`` edge after
+  ``ring_rst_n`` rises and takes every beat from the third edge on. A beat at
+  the second edge is taken, unless the synchronizer resolves late.
+- Coding goes on and core registers keep their values. A core-register write
+  whose request reached the core before the ring reset did is performed
+  once. Any other cut-off write is never performed. Its frame is dropped in
+  both cases, so software reads the register back to find out.
 
 After either reset ends, the first transfer on each port is taken normally.
 ``ft_out`` carries no reset and follows ``ft_in`` in every mode.

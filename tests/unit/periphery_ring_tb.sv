@@ -190,6 +190,31 @@ module periphery_ring_tb;
     end
   end
 
+  // How long the node sees the core in reset, in ring_clk edges counted
+  // from the fall and the rise of rst_n
+  int fall_edges = 0;
+  int rise_edges = 0;
+  bit seen_before = 1'b1;
+
+  always @(negedge rst_n) begin
+    fall_edges = ring_cycle;
+  end
+
+  always @(posedge rst_n) begin
+    rise_edges = ring_cycle;
+  end
+
+  always @(posedge ring_clk) begin
+    if (dut.core_reset_seen && !seen_before) begin
+      check(ring_cycle <= fall_edges + 4, $sformatf("core reset seen at edge %0d after the fall", ring_cycle - fall_edges));
+    end
+    if (!dut.core_reset_seen && seen_before && rst_n) begin
+      check(ring_cycle <= rise_edges + 4 || ring_cycle <= fall_edges + 8,
+            $sformatf("core seen out of reset at edge %0d after the rise, %0d after the fall", ring_cycle - rise_edges, ring_cycle - fall_edges));
+    end
+    seen_before <= dut.core_reset_seen;
+  end
+
   // Core register requests seen by the registers
   int          request_count = 0;
   logic [31:0] last_request_data;
