@@ -21,6 +21,13 @@ CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# The same flavours at the fast corner (FF, 0.77 V, 0 C), for hold from the clock tree on
+FAST_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -43,9 +50,10 @@ export DESIGN_TOP := $(DESIGN)
 export LANES THREADS SYNTH_DIR LAYOUT_DIR SYNTH_NETLIST SYNTH_EFFORT PLATFORM_DIR FLOW_SDC SIGNOFF_SDC_DIR
 export CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS RTL_FILES UNIT_MODULES DONT_USE
 export SLOW_LIBS := $(CELL_LIBS)
+export FAST_LIBS := $(FAST_CELL_LIBS)
 export SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early check-floorplan timing versions clean FORCE
+.PHONY: all synth floorplan place cts global-route route final gds clock-report ci-flow eqcheck early check-floorplan timing versions clean FORCE
 all: place
 
 # Stage sums
@@ -77,13 +85,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 
 # Layout stages
 # $(1) database, $(2) script, $(3) input database or netlist
-LAYOUT_WORDS = $(LANES) $(THREADS) $(DONT_USE) $(CELL_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)
+# Each stage runs on a fixed set of cores, so that run times compare between runs.
+LAYOUT_CPUS ?= 0-7
+LAYOUT_WORDS = $(LANES) $(THREADS) $(DONT_USE) $(CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)
 define layout_stage
 $(LAYOUT_DIR)/$(1).sum: $(3) FORCE
 	@$$(call refresh_sum,$(3) flow/settings.tcl flow/$(2).tcl $(FLOW_SDC),$(LAYOUT_WORDS))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
-	$$(call timed,layout,$(2),$(LAYOUT_RUN) flow/$(2).tcl,$(LAYOUT_DIR)/$(2).log)
+	$$(call timed,layout,$(2),taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) flow/$(2).tcl,$(LAYOUT_DIR)/$(2).log)
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
@@ -92,10 +102,46 @@ $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.odb))
+$(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb))
+$(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
+$(eval $(call layout_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.odb))
+$(eval $(call layout_stage,11_final,final,$(LAYOUT_DIR)/10_detail_route.odb))
 
 floorplan: $(LAYOUT_DIR)/2_grid.odb
 
 place: $(LAYOUT_DIR)/6_detail_place.odb timing
+
+cts: $(LAYOUT_DIR)/8_repair_timing.odb
+
+global-route: $(LAYOUT_DIR)/9_global_route.odb
+
+route: $(LAYOUT_DIR)/10_detail_route.odb
+
+final: $(LAYOUT_DIR)/11_final.odb clock-report
+
+# GDS: the final DEF over the kit's cell layouts, with the platform's layer map
+KLAYOUT ?= klayout
+FINAL_GDS := $(LAYOUT_DIR)/$(DESIGN).gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+gds: $(FINAL_GDS)
+
+$(LAYOUT_DIR)/gds.sum: $(LAYOUT_DIR)/11_final.odb FORCE
+	@$(call refresh_sum,$(LAYOUT_DIR)/11_final.def flow/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS))
+
+$(FINAL_GDS): $(LAYOUT_DIR)/gds.sum
+	$(call timed,layout,gds,$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/11_final.def -rd gds_file=$@ \
+	  -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/stream_gds.py,$(LAYOUT_DIR)/gds.log)
+
+# Clock insertion delay and skew by group and mode on the last routed database
+CLOCK_REPORT := $(LAYOUT_DIR)/clock_report.txt
+clock-report: $(CLOCK_REPORT)
+
+$(CLOCK_REPORT): $(LAYOUT_DIR)/11_final.odb scripts/flow_clock_report.tcl
+	@REPORT_DB=$< REPORT_FILE=$@ REPORT_EXTRACT=1 taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) scripts/flow_clock_report.tcl \
+	  > $(LAYOUT_DIR)/clock_report.log 2>&1 || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
+	@grep "^clock report" $(LAYOUT_DIR)/clock_report.log
 
 # Placed timing at SS under the layout constraints and both sign-off modes
 TIMING_MODES := flow func shift

@@ -91,7 +91,13 @@ dict for {lane members} $lane_macros {
     if {$side eq "west"} {
       set x [expr {$core_left + $along}]
     } else {
-      set x [expr {$core_right - $along - $width}]
+      # The pin edge of an east macro is moved west onto the same offset from the M5
+      # tracks (0.012 + k * 0.048 um) as its mirror on the west side. At the offset that
+      # the row gives by itself, wires into the plane file's M4 pins break the end-of-line
+      # rules against the macro's own supply pins.
+      set unsnapped [expr {$core_right - $along - $width}]
+      set x [expr {floor(($unsnapped - 0.032) / 0.048) * 0.048 + 0.032}]
+      set along [expr {$along + $unsnapped - $x}]
     }
     if {$edge eq "north"} {
       set y [expr {$core_top - $height}]

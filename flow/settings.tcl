@@ -17,6 +17,7 @@ set macro_lefs [list \
   $platform/lef/fakeram_256x64.lef \
   $platform/lef/fakeregfile_128x64.lef]
 set slow_libs $::env(SLOW_LIBS)
+set fast_libs $::env(FAST_LIBS)
 set macro_libs $::env(MACRO_LIBS)
 set rc_file $platform/setRC.tcl
 
@@ -63,6 +64,43 @@ set chain_list $build/scan_chains.txt
 set place_density 0.62
 set detail_max_displacement 40
 
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, not with the platform's
+# mean of 51 ohm/um. The registers on port paths must sit within 30 ps of their mean
+# arrival, so the tree's skew is bounded well under the 80 ps target.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_sink_slew 60
+set clock_sink_cluster 24
+
+# Timing repair after the tree
+# The lane buffers and plane files ask 50 ps of hold on every input. The margin covers
+# the step from estimated to extracted wires.
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_share 30
+
+# Routing
+# M2 and M3 carry most local wiring, so the global router keeps a share of them back
+# for pin access.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_end_iteration 64
+
+# Final
+# Plain fillers only: decap cells added after routing can break spacing to the wires.
+# Each flavour needs its own, to continue the implant of its neighbours.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set cell_gds [list \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map $platform/KLayout/asap7.lyt
+
 # Stage files
 set floorplan_db $build/1_floorplan.odb
 set grid_db $build/2_grid.odb
@@ -70,6 +108,11 @@ set scan_swap_db $build/3_scan_swap.odb
 set global_place_db $build/4_global_place.odb
 set scan_stitch_db $build/5_scan_stitch.odb
 set detail_place_db $build/6_detail_place.odb
+set clock_tree_db $build/7_clock_tree.odb
+set repair_db $build/8_repair_timing.odb
+set global_route_db $build/9_global_route.odb
+set detail_route_db $build/10_detail_route.odb
+set final_db $build/11_final.odb
 
 # Common set-up of every stage
 proc load_libraries {} {
@@ -85,6 +128,28 @@ proc open_stage {db} {
   read_sdc $::constraints
   source $::rc_file
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# From the clock tree on, stages time the slow corner for setup and the fast one for hold.
+proc open_corner_stage {db} {
+  set_thread_count $::threads
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+  read_db $db
+  source $::rc_file
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::constraints
+  set_propagated_clock [all_clocks]
 }
 
 proc save_stage {db} {
