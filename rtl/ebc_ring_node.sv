@@ -201,9 +201,10 @@ module ebc_ring_node #(
   // Core end of the handshake
   //
   // A core reset holds the core end in reset until the ring end is seen in
-  // reset, however short the core reset was. The core end then starts no
-  // access while it still sees the ring end in reset, because the request
-  // may reach it one cycle after the ring end reset does.
+  // reset, however short the core reset was, so that the ring end has
+  // dropped its request before the core end can act again. The core end
+  // also starts no access while it sees the ring end in reset, which drops a
+  // request that arrives together with a ring reset.
   logic core_idle;
 
   assign core_idle = reset | core_end_reset;
