@@ -110,14 +110,29 @@ module crux_ebc_tb;
   localparam logic [7:0] REG_STALL_CYCLES = 8'h14;
   localparam logic [7:0] REG_SCRATCH = 8'h15;
 
-  localparam logic [31:0] STATUS_MASK = 32'h0000_010F;
   localparam logic [31:0] FRAME_ERROR = 32'h0000_0100;
 
-  // Frame forwarding limit and reset timing, in cycles of the clock concerned
-  localparam int FORWARD_LIMIT = 24;
-  localparam int RESET_ACTS = 3;
-  localparam int RESET_ENDS = 3;
-  localparam int NODE_SEES_RESET = 4;
+  // Reset windows, as edges of the clock concerned after the reset input
+  // falls or rises. A sample at edge n sees the values after edge n - 1.
+  localparam int CORE_QUIET_FROM = 5;
+  localparam int CORE_QUIET_TO = 4;
+  localparam int CORE_DRIVE_AFTER = 4;
+  localparam int CORE_READY_AT = 6;
+  localparam int RING_QUIET_FROM = 4;
+  localparam int RING_QUIET_TO = 2;
+  localparam int RING_DRIVE_AFTER = 2;
+
+  // Node's view of the core reset, in ring edges after rst_n falls or rises:
+  // a frame ending at these edges meets the core in reset or running.
+  localparam int NODE_IN_RESET_FROM = 5;
+  localparam int NODE_RUNNING_AFTER_RISE = 5;
+  localparam int NODE_RUNNING_AFTER_FALL = 9;
+
+  // Frame latency from last beat in to first beat out, in ring cycles
+  localparam int LOCAL_LATENCY = 3;
+  localparam int CORE_LATENCY_MIN = 7;
+  localparam int CORE_LATENCY_MAX = 8;
+  localparam int REPLY_TIMEOUT = 40;
 
   // intake last-beat modes
   localparam int LAST_NORMAL = 0;
@@ -139,8 +154,10 @@ module crux_ebc_tb;
   // Core clock side
   longint cycle = 0;
   int     lanes = 0;
-  int     core_low_edges = 0;
-  int     core_high_edges = 0;
+  longint core_fall_edge = 1;
+  longint core_rise_edge = 0;
+  longint core_fall_ring_edge = 1;
+  longint core_rise_ring_edge = 0;
   bit     core_checks_on = 1'b0;
   bit     core_quiet = 1'b0;
   longint cycle_limit = 200000;
@@ -171,6 +188,8 @@ module crux_ebc_tb;
   bit     held_valid = 1'b0;
   logic [88:0] held_beat = '0;
   bit     in_ready_must_be_low = 1'b0;
+  bit     hold_off = 1'b1;
+  int     last_beat_waits = 0;
   longint in_done_cycle[int];
   longint out_done_cycle[int];
   real    in_done_ns[int];
@@ -181,8 +200,8 @@ module crux_ebc_tb;
 
   // Ring side
   longint      ring_cycle = 0;
-  int          ring_low_edges = 0;
-  int          ring_high_edges = 0;
+  longint      ring_fall_edge = 1;
+  longint      ring_rise_edge = 0;
   bit          ring_checks_on = 1'b0;
   bit          ring_quiet = 1'b0;
   logic [17:0] ring_tx[$];
@@ -195,6 +214,51 @@ module crux_ebc_tb;
   logic [47:0] rx_frame = '0;
   longint      rx_first_edge = 0;
   longint      rx_prev_edge = 0;
+
+  // Reset edges: the first edge of each clock after each change of a reset
+  always @(negedge rst_n) begin
+    core_fall_edge = cycle + 1;
+    core_fall_ring_edge = ring_cycle + 1;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_edge = cycle + 1;
+    core_rise_ring_edge = ring_cycle + 1;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_edge = ring_cycle + 1;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rise_edge = ring_cycle + 1;
+  end
+
+  function automatic longint core_edges_after_fall();
+    return cycle - core_fall_edge + 1;
+  endfunction
+
+  function automatic longint core_edges_after_rise();
+    return cycle - core_rise_edge + 1;
+  endfunction
+
+  // Inputs may be driven after these edges
+  function automatic bit core_driven();
+    return rst_n && core_edges_after_rise() >= CORE_DRIVE_AFTER;
+  endfunction
+
+  function automatic bit ring_driven();
+    return ring_rst_n && ring_cycle - ring_rise_edge + 1 >= RING_DRIVE_AFTER;
+  endfunction
+
+  // First ring edge at which the node surely sees the core running
+  function automatic longint node_running_edge();
+    longint after_rise;
+    longint after_fall;
+    after_rise = core_rise_ring_edge + NODE_RUNNING_AFTER_RISE - 1;
+    after_fall = core_fall_ring_edge + NODE_RUNNING_AFTER_FALL - 1;
+    return after_rise > after_fall ? after_rise : after_fall;
+  endfunction
 
   // Failure report. Verilator stops at the first $error, so the line
   // that the sign-off reads is printed ahead of it.
@@ -406,20 +470,11 @@ module crux_ebc_tb;
     end
 
     // reset window
-    if (!rst_n) begin
-      if (core_high_edges > 0) begin
-        core_low_edges = 0;
-      end
-      core_high_edges = 0;
-      core_low_edges++;
-      if (core_low_edges > RESET_ACTS) begin
-        core_checks_on = 1'b1;
-      end
-    end else begin
-      core_high_edges++;
+    if (core_edges_after_fall() >= CORE_QUIET_FROM) begin
+      core_checks_on = 1'b1;
     end
-    core_quiet = core_low_edges > RESET_ACTS && (!rst_n || core_high_edges < RESET_ENDS);
-    if (!rst_n && core_low_edges == 1) begin
+    core_quiet = core_edges_after_fall() >= CORE_QUIET_FROM && (!rst_n || core_edges_after_rise() <= CORE_QUIET_TO);
+    if (!rst_n && core_edges_after_fall() == 1) begin
       core_flush();
     end
 
@@ -443,6 +498,21 @@ module crux_ebc_tb;
     end
     if (in_ready_must_be_low && in_ready !== 1'b0) begin
       fail("in_ready is 1 while CONTROL.hold is 1");
+    end
+
+    // in_ready out of reset: one beat per cycle inside a block, and drops
+    // of single cycles only while the last beat is awaited
+    if (rst_n && hold_off) begin
+      if (core_edges_after_rise() == CORE_READY_AT && in_ready !== 1'b1) begin
+        fail("in_ready is not 1 after core reset");
+      end
+      if (core_edges_after_rise() > CORE_READY_AT && intake_busy && intake_beat > 0 && intake_beat < 255 && in_ready !== 1'b1) begin
+        fail($sformatf("in_ready is 0 inside a block, before beat %0d", intake_beat));
+      end
+      last_beat_waits = intake_busy && intake_beat == 255 && in_ready !== 1'b1 ? last_beat_waits + 1 : 0;
+      if (last_beat_waits > 1) begin
+        fail("in_ready is 0 for two cycles while the last beat of a block is awaited");
+      end
     end
 
     // codestream: a held beat stays unchanged until it moves
@@ -495,7 +565,7 @@ module crux_ebc_tb;
 
     noise = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     ft_in = noise[FT_WIDTH-1:0];
-    core_running = rst_n && core_high_edges >= RESET_ENDS && lanes > 0;
+    core_running = core_driven() && lanes > 0;
 
     out_ready = core_running && !ready_low && $urandom_range(99) < ready_pct;
 
@@ -534,27 +604,18 @@ module crux_ebc_tb;
   // Ring clock: sample on the rising edge
   task automatic sample_ring();
     ring_cycle++;
-    if (!ring_rst_n) begin
-      if (ring_high_edges > 0) begin
-        ring_low_edges = 0;
-      end
-      ring_high_edges = 0;
-      ring_low_edges++;
-      if (ring_low_edges > RESET_ACTS) begin
-        ring_checks_on = 1'b1;
-      end
-    end else begin
-      ring_high_edges++;
+    if (ring_cycle - ring_fall_edge + 1 >= RING_QUIET_FROM) begin
+      ring_checks_on = 1'b1;
     end
-    ring_quiet = ring_low_edges > RESET_ACTS && (!ring_rst_n || ring_high_edges < RESET_ENDS);
+    ring_quiet = ring_cycle - ring_fall_edge + 1 >= RING_QUIET_FROM && (!ring_rst_n || ring_cycle - ring_rise_edge + 1 <= RING_QUIET_TO);
 
     if (ring_in_valid) begin
       ring_sent++;
       ring_sent_edge = ring_cycle;
     end
 
-    if (ring_checks_on && ring_quiet && ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid is not 0 in ring reset");
+    if (ring_checks_on && ring_quiet && {ring_out_valid, ring_out_sof, ring_out_data} !== '0) begin
+      fail($sformatf("ring_out not 0 in ring reset: valid %b sof %b data %h", ring_out_valid, ring_out_sof, ring_out_data));
     end
 
     // A ring reset drops a frame that the node was forwarding.
@@ -599,7 +660,7 @@ module crux_ebc_tb;
     logic [17:0] beat;
 
     // Queued beats wait for the end of a ring reset unless the gate is open.
-    if (ring_tx.size() > 0 && (!ring_tx_gate || (ring_rst_n && ring_high_edges >= RESET_ENDS))) begin
+    if (ring_tx.size() > 0 && (!ring_tx_gate || ring_driven())) begin
       beat = ring_tx.pop_front();
     end else begin
       beat = {1'b0, 1'($urandom), 16'($urandom)};
@@ -710,6 +771,33 @@ module crux_ebc_tb;
   logic [31:0] request_mask = '0;
   logic [47:0] ring_reply = '0;
   bit          ring_replied = 1'b0;
+  int          ring_gap_max = 2;
+
+  // Latency and refusal that the interface gives for a frame, wherever the
+  // node's view of the core is sure. A frame racing a core reset has neither.
+  task automatic check_latency(input logic [47:0] frame, input logic [47:0] reply, input longint last_edge, input longint latency);
+    bit local_frame;
+    bit in_reset;
+    bit running;
+    bit rated;
+
+    local_frame = frame[42] || frame[47:44] != 4'd0 || frame[39:32] == REG_ID || frame[39:32] == REG_RING_STATUS;
+    in_reset = last_edge >= core_fall_ring_edge + NODE_IN_RESET_FROM - 1 && (!rst_n || last_edge <= node_running_edge() - 3);
+    running = rst_n && last_edge >= node_running_edge();
+    rated = period_ns > 1.164 && period_ns < 1.188;
+    if (local_frame || in_reset) begin
+      if (latency != LOCAL_LATENCY) begin
+        fail($sformatf("frame %h came back %0d ring cycles after its last beat, expected %0d", frame, latency, LOCAL_LATENCY));
+      end
+    end else if (running && rated) begin
+      if (latency < CORE_LATENCY_MIN || latency > CORE_LATENCY_MAX) begin
+        fail($sformatf("frame %h came back %0d ring cycles after its last beat, expected %0d to %0d", frame, latency, CORE_LATENCY_MIN, CORE_LATENCY_MAX));
+      end
+    end
+    if (in_reset && !local_frame && reply[42:41] != 2'b11) begin
+      fail($sformatf("frame %h for a core register came back as %h while the node sees the core in reset", frame, reply));
+    end
+  endtask
 
   initial begin : ring_controller
     int     target;
@@ -734,16 +822,14 @@ module crux_ebc_tb;
         @(negedge ring_clk);
       end
       last_edge = ring_sent_edge;
-      while (ring_rx.size() == 0 && ring_cycle <= last_edge + FORWARD_LIMIT + 3) begin
+      while (ring_rx.size() == 0 && ring_cycle <= last_edge + REPLY_TIMEOUT) begin
         @(negedge ring_clk);
       end
       ring_replied = ring_rx.size() > 0;
       ring_reply = '0;
       if (ring_replied) begin
         ring_reply = ring_rx.pop_front();
-        if (ring_rx_edge.pop_front() - last_edge > longint'(FORWARD_LIMIT)) begin
-          fail($sformatf("frame %h forwarded more than %0d ring cycles after its last beat", request_frame, FORWARD_LIMIT));
-        end
+        check_latency(request_frame, ring_reply, last_edge, ring_rx_edge.pop_front() - last_edge);
       end
 
       // register access at hop count 0
@@ -795,26 +881,26 @@ module crux_ebc_tb;
 
   // Register access through the node at hop count 0
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value, output bit refused);
-    ring_request_wait({header(0, write, 0, 0, address), data}, 2, EXPECT_ANY, '0, '0);
+    ring_request_wait({header(0, write, 0, 0, address), data}, ring_gap_max, EXPECT_ANY, '0, '0);
     value = ring_reply[31:0];
     refused = ring_reply[41];
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
-    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, 2, EXPECT_DONE, '0, '0);
+    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, ring_gap_max, EXPECT_DONE, '0, '0);
     value = ring_reply[31:0];
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
-    ring_request_wait({header(0, 1'b1, 0, 0, address), data}, 2, EXPECT_DONE, '0, '0);
+    ring_request_wait({header(0, 1'b1, 0, 0, address), data}, ring_gap_max, EXPECT_DONE, '0, '0);
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask);
-    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, 2, EXPECT_VALUE, expected, mask);
+    ring_request_wait({header(0, 1'b0, 0, 0, address), 32'($urandom)}, ring_gap_max, EXPECT_VALUE, expected, mask);
   endtask
 
   task automatic expect_refused(input bit write, input logic [7:0] address);
-    ring_request_wait({header(0, write, 0, 0, address), 32'($urandom)}, 2, EXPECT_REFUSED, '0, '0);
+    ring_request_wait({header(0, write, 0, 0, address), 32'($urandom)}, ring_gap_max, EXPECT_REFUSED, '0, '0);
   endtask
 
   // Counters against the blocks seen at the ports, with traffic stopped
@@ -824,14 +910,17 @@ module crux_ebc_tb;
     expect_register(REG_STALL_CYCLES, stall_cycles, '1);
   endtask
 
-  // A counter read under traffic lies between the counts at sending and at reply
+  // A counter read under traffic lies between the counts at sending and at
+  // reply. BLOCKS_OUT counts at the lanes, up to two beats ahead of the port.
   task automatic expect_counter_between(input logic [7:0] address, ref int count);
     int low;
+    int ahead;
     logic [31:0] value;
+    ahead = address == REG_BLOCKS_OUT ? 2 : 0;
     low = count;
     reg_read(address, value);
-    if (int'(value) < low || int'(value) > count) begin
-      fail($sformatf("register %h reads %0d under traffic, expected %0d to %0d", address, value, low, count));
+    if (int'(value) < low || int'(value) > count + ahead) begin
+      fail($sformatf("register %h reads %0d under traffic, expected %0d to %0d", address, value, low, count + ahead));
     end
   endtask
 
@@ -908,20 +997,43 @@ module crux_ebc_tb;
     end
   endtask
 
-  // Resets, released at times unrelated to either clock
+  // Resets, at times unrelated to either clock. The short wait lets the
+  // edge records follow before the caller reads them.
   task automatic core_reset_fall();
     #(period_ns * 0.37);
     rst_n = 1'b0;
+    #0.01;
   endtask
 
   task automatic core_reset_rise();
     #(period_ns * 0.61);
     rst_n = 1'b1;
+    #0.01;
   endtask
 
   task automatic wait_core_running();
-    while (!(rst_n && core_high_edges >= RESET_ENDS)) begin
+    while (!core_driven()) begin
       @(negedge clk);
+    end
+  endtask
+
+  // Return where a frame queued now without gaps has its last beat at the
+  // given ring edge, or as early as possible when that edge is too close
+  task automatic ring_align(input longint last_edge);
+    while (ring_cycle < last_edge - 4) begin
+      @(negedge ring_clk);
+    end
+    if (ring_cycle == last_edge - 4) begin
+      @(posedge ring_clk);
+      #1.0;
+    end else begin
+      ring_first_cycle();
+    end
+  endtask
+
+  task automatic wait_node_running();
+    while (ring_cycle < node_running_edge()) begin
+      @(negedge ring_clk);
     end
   endtask
 
@@ -935,7 +1047,7 @@ module crux_ebc_tb;
   endtask
 
   task automatic wait_ring_running();
-    while (!(ring_rst_n && ring_high_edges >= RESET_ENDS)) begin
+    while (!ring_driven()) begin
       @(negedge ring_clk);
     end
   endtask
@@ -991,8 +1103,8 @@ module crux_ebc_tb;
       $fatal(1, "no lane count");
     end
     $display("ID %h: %0d lanes", id, lanes);
-    ring_cycles(NODE_SEES_RESET + 2);
-    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+    wait_node_running();
+    expect_register(REG_RING_STATUS, 32'h0, '1);
   endtask
 
   // Runs
@@ -1007,7 +1119,7 @@ module crux_ebc_tb;
     wait_traffic_done(40000);
     report_throughput(1'b1);
     expect_counters();
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
   // dense planes in every lane: functional peak power
@@ -1031,7 +1143,7 @@ module crux_ebc_tb;
     enqueue("directed", case_block["directed"].size(), 0, LAST_NORMAL);
     wait_traffic_done(40000);
     expect_counters();
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
   // random out_ready and intake gaps, with long output stalls
@@ -1061,7 +1173,39 @@ module crux_ebc_tb;
   endtask
 
   // Core reset alone in mid-traffic, with ring accesses during and right after it
-  task automatic core_reset_mid_traffic(input int stop_beat);
+  // Ring access right after a core reset: a write in the first ring cycle
+  // after the reset ends, with either outcome, or a write or a read that
+  // ends at the edge from which the node sees the core running
+  localparam int AFTER_FIRST_CYCLE = 0;
+  localparam int AFTER_NODE_WRITE = 1;
+  localparam int AFTER_NODE_READ = 2;
+
+  task automatic access_after_core_reset(input int kind, inout logic [31:0] scratch);
+    logic [31:0] value;
+    bit refused;
+
+    if (kind == AFTER_FIRST_CYCLE) begin
+      wait_core_running();
+      ring_first_cycle();
+      value = $urandom;
+      reg_access(1'b1, REG_SCRATCH, value, value, refused);
+      if (!refused) begin
+        scratch = value;
+      end
+    end else begin
+      ring_gap_max = 0;
+      ring_align(node_running_edge());
+      if (kind == AFTER_NODE_WRITE) begin
+        scratch = $urandom;
+        reg_write(REG_SCRATCH, scratch);
+      end else begin
+        expect_register(REG_SCRATCH, scratch, '1);
+      end
+      ring_gap_max = 2;
+    end
+  endtask
+
+  task automatic core_reset_mid_traffic(input int stop_beat, input int after);
     logic [31:0] scratch;
     logic [31:0] value;
     bit refused;
@@ -1070,10 +1214,9 @@ module crux_ebc_tb;
     core_reset_fall();
 
     // during reset: ring registers answer, core registers are refused
-    core_cycles(RESET_ACTS);
-    ring_cycles(NODE_SEES_RESET + 1);
+    ring_cycles(NODE_IN_RESET_FROM);
     expect_register(REG_ID, {20'hEBC00, 4'(lanes), 8'h01}, '1);
-    expect_register(REG_RING_STATUS, 32'h1, 32'h1);
+    expect_register(REG_RING_STATUS, 32'h1, '1);
     expect_refused(1'b0, REG_SCRATCH);
     expect_refused(1'b1, REG_CONTROL);
     expect_refused(1'b0, REG_BLOCKS_IN);
@@ -1090,23 +1233,18 @@ module crux_ebc_tb;
     @(negedge clk);
     core_reset_rise();
 
-    // ring write in the first ring cycle after reset ends
-    wait_core_running();
-    ring_first_cycle();
-    scratch = $urandom;
-    reg_access(1'b1, REG_SCRATCH, scratch, value, refused);
-    if (refused) begin
-      scratch = 32'h0;
-    end
-    ring_cycles(NODE_SEES_RESET + 2);
-    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+    // ring access right after reset
+    scratch = 32'h0;
+    access_after_core_reset(after, scratch);
+    wait_node_running();
+    expect_register(REG_RING_STATUS, 32'h0, '1);
     expect_register(REG_SCRATCH, scratch, '1);
     expect_register(REG_CONTROL, 32'h0, '1);
     expect_counter_between(REG_BLOCKS_IN, blocks_in);
 
     wait_traffic_done(40000);
     expect_counters();
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
   // Ring write racing a core reset: error or done, never performed after the
@@ -1115,8 +1253,6 @@ module crux_ebc_tb;
     logic [47:0] reply;
     bit replied;
     logic [31:0] written;
-    logic [31:0] value;
-    bit refused;
     int target;
 
     reg_write(REG_SCRATCH, 32'h1357_9BDF);
@@ -1131,9 +1267,9 @@ module crux_ebc_tb;
         core_cycles(delay);
         core_reset_fall();
         if (short_reset) begin
-          core_cycles(RESET_ACTS + 1);
+          core_cycles(3);
         end else begin
-          ring_cycles(2 * NODE_SEES_RESET);
+          ring_cycles(8);
           @(negedge clk);
         end
         core_reset_rise();
@@ -1143,20 +1279,13 @@ module crux_ebc_tb;
       fail($sformatf("write racing a core reset %0d cycles after its last beat came back as %h", delay, reply));
     end
 
-    // the first ring cycle after reset ends, on every other delay
-    wait_core_running();
-    if (delay % 2 == 1) begin
-      ring_first_cycle();
-      written = $urandom;
-      reg_access(1'b1, REG_SCRATCH, written, value, refused);
-      ring_cycles(NODE_SEES_RESET + 2);
-      expect_register(REG_SCRATCH, refused ? 32'h0 : written, '1);
-    end else begin
-      ring_cycles(NODE_SEES_RESET + 2);
-      expect_register(REG_SCRATCH, 32'h0, '1);
-    end
+    // right after reset, the three kinds of access in turn
+    written = 32'h0;
+    access_after_core_reset(delay % 3, written);
+    wait_node_running();
+    expect_register(REG_SCRATCH, written, '1);
     ring_cycles(8);
-    expect_register(REG_SCRATCH, delay % 2 == 1 && !refused ? written : 32'h0, '1);
+    expect_register(REG_SCRATCH, written, '1);
   endtask
 
   task automatic run_core_reset();
@@ -1167,12 +1296,12 @@ module crux_ebc_tb;
     intake_gap_pct = 20;
     enqueue("short", 2 * lanes + 2, 0, LAST_NORMAL);
     wait_blocks_in(lanes + 1, 40000);
-    core_reset_mid_traffic(100);
+    core_reset_mid_traffic(100, AFTER_NODE_WRITE);
 
     ready_pct = 40;
     enqueue("short", 2 * lanes + 2, 1, LAST_NORMAL);
     wait_blocks_in(blocks_in + lanes, 40000);
-    core_reset_mid_traffic(201);
+    core_reset_mid_traffic(201, AFTER_FIRST_CYCLE);
 
     ready_pct = 100;
     intake_gap_pct = 0;
@@ -1210,7 +1339,7 @@ module crux_ebc_tb;
     ring_tx.delete();
 
     // a frame sent in reset is never taken
-    ring_cycles(RESET_ACTS + 1);
+    ring_cycles(RING_QUIET_FROM);
     if (!short_reset) begin
       ring_tx_gate = 1'b0;
       ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hDEAD_0000 | 32'(offset)}, 0);
@@ -1224,9 +1353,25 @@ module crux_ebc_tb;
     ring_rx.delete();
     ring_rx_edge.delete();
 
-    // the read is queued now and goes in the first ring cycle after reset
-    #(2.9);
-    ring_rst_n = 1'b1;
+    // On odd offsets a frame starts at the first edge after the reset, where
+    // beats are ignored, so it is lost. Otherwise the read is queued now and
+    // starts at the third edge, from which every beat is taken.
+    if (offset % 2 != 0) begin
+      @(posedge ring_clk);
+      #1.0;
+      ring_tx_gate = 1'b0;
+      ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hBEEF_0000 | 32'(offset)}, 0);
+      @(negedge ring_clk);
+      #(2.9);
+      ring_rst_n = 1'b1;
+      while (ring_tx.size() > 0) begin
+        @(negedge ring_clk);
+      end
+      ring_tx_gate = 1'b1;
+    end else begin
+      #(2.9);
+      ring_rst_n = 1'b1;
+    end
     reg_read(REG_SCRATCH, first);
     if (first != scratch && first != written) begin
       fail($sformatf("SCRATCH reads %h after a ring reset, expected %h or %h", first, scratch, written));
@@ -1258,11 +1403,11 @@ module crux_ebc_tb;
       ring_reset_racing_write(offsets[i], 1'b0, scratch);
       ring_reset_racing_write(offsets[i], 1'b1, scratch);
     end
-    expect_register(REG_RING_STATUS, 32'h0, 32'h1);
+    expect_register(REG_RING_STATUS, 32'h0, '1);
     expect_register(REG_CONTROL, 32'h0, '1);
     wait_traffic_done(40000);
     expect_counters();
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
   // Every register and frame kind
@@ -1276,6 +1421,8 @@ module crux_ebc_tb;
     logic [31:0] scratch;
     logic [31:0] value;
     int          hop;
+    int          held_at;
+    int          ahead;
     int          sent_count[3];
     int          back_count[3];
     int          end_count[3];
@@ -1286,7 +1433,7 @@ module crux_ebc_tb;
 
     // reset values
     expect_register(REG_CONTROL, 32'h0, '1);
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
     expect_register(REG_BLOCKS_IN, 32'h0, '1);
     expect_register(REG_BLOCKS_OUT, 32'h0, '1);
     expect_register(REG_STALL_CYCLES, 32'h0, '1);
@@ -1343,13 +1490,13 @@ module crux_ebc_tb;
     ring_tx.push_back({2'b10, 16'hBAD1});
     ring_tx.push_back({2'b10, 16'hBAD2});
     ring_tx.push_back({2'b10, 16'hBAD3});
-    ring_cycles(4 + FORWARD_LIMIT);
+    ring_cycles(4 + REPLY_TIMEOUT);
     expect_register(REG_SCRATCH, scratch, '1);
 
     // a frame that arrives while the node holds one is dropped
     ring_push({header(0, 1'b0, 1'b0, 1'b0, REG_SCRATCH), 32'($urandom)}, 0);
     ring_push({header(0, 1'b1, 1'b0, 1'b0, REG_SCRATCH), 32'hFEED_0001}, 0);
-    ring_cycles(6 + 2 * FORWARD_LIMIT);
+    ring_cycles(6 + REPLY_TIMEOUT);
     if (ring_rx.size() != 1 || ring_rx[0][47:32] != header(0, 1'b0, 1'b1, 1'b0, REG_SCRATCH) || ring_rx[0][31:0] != scratch) begin
       fail($sformatf("%0d frames came back from a read followed at once by a write, the first %h", ring_rx.size(), ring_rx.size() > 0 ? ring_rx[0] : '0));
     end
@@ -1357,10 +1504,10 @@ module crux_ebc_tb;
     ring_rx_edge.delete();
     expect_register(REG_SCRATCH, scratch, '1);
 
-    // hold stops the intake, blocks already taken still leave
+    // hold stops the intake, before a block and inside one
+    hold_off = 1'b0;
     reg_write(REG_CONTROL, 32'h1);
     expect_register(REG_CONTROL, 32'h1, '1);
-    core_cycles(4);
     in_ready_must_be_low = 1'b1;
     enqueue("short", 2, 0, LAST_NORMAL);
     core_cycles(400);
@@ -1369,6 +1516,23 @@ module crux_ebc_tb;
     end
     in_ready_must_be_low = 1'b0;
     reg_write(REG_CONTROL, 32'h0);
+    core_cycles(4);
+    hold_off = 1'b1;
+    while (intake_beat < 100) begin
+      @(negedge clk);
+    end
+    hold_off = 1'b0;
+    reg_write(REG_CONTROL, 32'h1);
+    in_ready_must_be_low = 1'b1;
+    held_at = intake_beat;
+    core_cycles(400);
+    if (intake_beat != held_at) begin
+      fail("intake took a beat while CONTROL.hold was 1");
+    end
+    in_ready_must_be_low = 1'b0;
+    reg_write(REG_CONTROL, 32'h0);
+    core_cycles(4);
+    hold_off = 1'b1;
     wait_traffic_done(40000);
     expect_counters();
 
@@ -1378,11 +1542,11 @@ module crux_ebc_tb;
     enqueue("natural", lanes, 0, LAST_NORMAL);
     wait_blocks_in(2 + lanes, 40000);
     core_cycles(50);
-    expect_register(REG_STATUS, 32'((1 << lanes) - 1), STATUS_MASK);
+    expect_register(REG_STATUS, 32'((1 << lanes) - 1), '1);
     expect_counter_between(REG_STALL_CYCLES, stall_cycles);
     ready_low = 1'b0;
     wait_traffic_done(40000);
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
     expect_counters();
 
     // counters under random traffic
@@ -1397,6 +1561,17 @@ module crux_ebc_tb;
     wait_traffic_done(40000);
     expect_counters();
 
+    // unused CONTROL bits are ignored and read 0
+    reg_write(REG_CONTROL, 32'hFFFF_FFFC);
+    expect_register(REG_CONTROL, 32'h0, '1);
+    expect_counters();
+    hold_off = 1'b0;
+    reg_write(REG_CONTROL, 32'hFFFF_FFFD);
+    expect_register(REG_CONTROL, 32'h1, '1);
+    reg_write(REG_CONTROL, 32'h0);
+    core_cycles(4);
+    hold_off = 1'b1;
+
     // Clear under traffic: what is counted afterwards lies between the
     // events since the write was sent and those since it came back.
     enqueue("short", 2 * lanes, 2, LAST_NORMAL);
@@ -1407,9 +1582,10 @@ module crux_ebc_tb;
     wait_traffic_done(40000);
     end_count = '{blocks_in, blocks_out, stall_cycles};
     foreach (end_count[i]) begin
+      ahead = i == 1 ? 2 : 0;
       reg_read(REG_BLOCKS_IN + 8'(i), value);
-      if (int'(value) < end_count[i] - back_count[i] || int'(value) > end_count[i] - sent_count[i]) begin
-        fail($sformatf("register %h reads %0d after a clear under traffic, expected %0d to %0d", REG_BLOCKS_IN + 8'(i), value, end_count[i] - back_count[i], end_count[i] - sent_count[i]));
+      if (int'(value) < end_count[i] - back_count[i] - ahead || int'(value) > end_count[i] - sent_count[i] + ahead) begin
+        fail($sformatf("register %h reads %0d after a clear under traffic, expected %0d to %0d", REG_BLOCKS_IN + 8'(i), value, end_count[i] - back_count[i] - ahead, end_count[i] - sent_count[i] + ahead));
       end
       end_count[i] = int'(value);
     end
@@ -1425,9 +1601,12 @@ module crux_ebc_tb;
     stall_cycles = 0;
     expect_register(REG_CONTROL, 32'h0, '1);
     expect_counters();
+    hold_off = 1'b0;
     reg_write(REG_CONTROL, 32'h3);
     expect_register(REG_CONTROL, 32'h1, '1);
     reg_write(REG_CONTROL, 32'h0);
+    core_cycles(4);
+    hold_off = 1'b1;
     expect_register(REG_SCRATCH, scratch, '1);
     ready_pct = 100;
     intake_gap_pct = 0;
@@ -1441,13 +1620,13 @@ module crux_ebc_tb;
     enqueue("short", 1, first, mode);
     enqueue("short", 1, first + 1, LAST_NORMAL);
     wait_traffic_done(40000);
-    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    expect_register(REG_STATUS, FRAME_ERROR, '1);
     expect_counters();
     reg_write(REG_CONTROL, 32'h2);
     blocks_in = 0;
     blocks_out = 0;
     stall_cycles = 0;
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
   task automatic run_frame_error();
@@ -1457,7 +1636,7 @@ module crux_ebc_tb;
     intake_gap_pct = 10;
     enqueue("short", lanes + 1, 0, LAST_NORMAL);
     wait_traffic_done(40000);
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
     expect_counters();
 
     error_block(LAST_EARLY, 1);
@@ -1466,16 +1645,16 @@ module crux_ebc_tb;
     enqueue("short", 1, 0, LAST_MISSING);
     enqueue("short", 2, 1, LAST_NORMAL);
     wait_traffic_done(40000);
-    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    expect_register(REG_STATUS, FRAME_ERROR, '1);
     enqueue("short", 1, 2, LAST_NORMAL);
     wait_traffic_done(40000);
-    expect_register(REG_STATUS, FRAME_ERROR, STATUS_MASK);
+    expect_register(REG_STATUS, FRAME_ERROR, '1);
     expect_counters();
     reg_write(REG_CONTROL, 32'h2);
     blocks_in = 0;
     blocks_out = 0;
     stall_cycles = 0;
-    expect_register(REG_STATUS, 32'h0, STATUS_MASK);
+    expect_register(REG_STATUS, 32'h0, '1);
 
     error_block(LAST_EXTRA, 2);
     error_block(LAST_MISSING, 3);

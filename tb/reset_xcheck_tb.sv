@@ -69,7 +69,8 @@ module reset_xcheck_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
-  // A reset has acted from the third edge of its clock after it falls.
+  // The core outputs are known after the fourth clk edge, the ring outputs
+  // after the third ring_clk edge.
   int  core_edges = 0;
   int  ring_edges = 0;
   bit  core_checked = 1'b0;
@@ -78,7 +79,7 @@ module reset_xcheck_tb;
 
   always @(posedge clk) begin
     core_edges++;
-    core_checked <= core_edges >= 3;
+    core_checked <= core_edges >= 4;
   end
 
   always @(posedge ring_clk) begin
