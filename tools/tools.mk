@@ -30,3 +30,4 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # poppy
 SIM_TOOL = poppy
 SIM_VERSION = $(SIM_TOOL) --version
+SIM_RUN = $(SIM_TOOL) sim
