@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Runs every CI step, goes on after a failure, and ends with a count.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -25 "$log"
+    echo "FAIL $name ($((SECONDS - start)) s), log in $log"
+  fi
+}
+
+# Specification model and generated cases
+step model python3 model/check_model.py
+step cases python3 model/gen_cases.py --check
+step openjpeg python3 model/check_openjpeg.py
+
+# Unit benches
+step unit-pass-engine bash tests/unit/run_pass_engine.sh
+step unit-lane bash tests/unit/run_lane.sh
+step unit-periphery bash tests/unit/periphery_run.sh
+
+# Sign-off: lock, design, bench and mutants on the RTL
+step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench,mutants --out "$out/signoff-function"
+
+# Layout through global placement, its checks, equivalence, early sign-off
+step layout make ci-flow
+step eqcheck make eqcheck
+step early make early
+step floorplan make check-floorplan
+step reset-xcheck make reset-xcheck
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
