@@ -363,3 +363,166 @@ between the last beats of consecutive blocks of that lane while the lane never
 waits for input or output), ``FIGURE samples_per_kcycle`` (samples coded by
 the array per 1,000 cycles in steady state, counted from when every lane has
 started its first block) and ``FIGURE lanes``.
+
+Size
+----
+
+The lane count is the parameter ``LANES``. We set it to whichever of 3 and 4
+gives the synthesized cell count nearest the 50,000-cell estimate. The first
+synthesis, with four lanes, gave 63,317 cells, so the block has three lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, four lanes (first synthesis)
+     - Cells, three lanes
+     - Flops, three lanes
+   * - lane (each)
+     - 14,887
+     - 17,518 to 17,680
+     - 3,358
+   * - feedthrough
+     - 1,060
+     - 1,060
+     - 530
+   * - output assembler
+     - 1,048
+     - 924
+     - 186
+   * - intake
+     - 569
+     - 537
+     - 200
+   * - core registers
+     - 554
+     - 557
+     - 139
+   * - ring node
+     - 481
+     - 482
+     - 134
+   * - top (resets)
+     - 57
+     - 57
+     - 8
+   * - total
+     - 63,317
+     - 56,441
+     - 11,271
+
+The lanes grew between the two syntheses because the pass engine gained its
+state read stage. The three-lane count is from the synthesis of the flow's
+``make synth`` with registers kept, and SLVT cells are 2.5% of it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Drives
+   * - ``clk``
+     - 1.176 ns
+     - func
+     - everything except the ring node
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - func
+     - ring node
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 5 ns, rising edges at 0, 1.25, 2.5 and 3.75 ns
+     - shift
+     - scan groups 0 to 3
+
+A clock mux at the root of group ``g`` selects ``clk`` when ``test_mode`` is 0
+and ``scan_clkg`` when it is 1. The ring node has its own mux, which selects
+``scan_clk0`` in test mode, so its flops belong to group 0. The muxes are kit
+cells behind ``ebc_clock_mux``, so that their pins keep their names for the
+constraints and the clock tree. Clock gates are the kit's ICG behind
+``ebc_clock_gate``. They sit below the muxes, their test enable is ``scan_en``,
+and each ORs its domain's synchronized reset into its enable, because a
+synchronous reset must reach registers whose gate is closed.
+
+Each reset goes through a two-flop synchronizer into its own domain, and every
+flop uses it synchronously, because the kit's scan flops have no asynchronous
+reset. The core reset is then registered once more in each group, so all
+groups leave reset on the same edge.
+
+In functional mode the four branches are one clock, balanced to a skew target
+of 80 ps. The registers on port paths are kept within 30 ps of their mean
+arrival at every corner. Sign-off allows 5% of the period, 58.8 ps, and the
+80 ps target alone would not keep the intake registers inside it.
+
+Crossings between ``clk`` and ``ring_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``. The only clock groups are the logically exclusive
+ones behind the muxes, in the layout flow's constraints.
+
+Scan
+----
+
+The block has full scan. The layout flow swaps the flops for scan flops after
+the floorplan and stitches them by location after a first global placement,
+into 32 chains in four groups of eight. A flop's group is the group clock that
+the RTL gives it, and stitching never moves a flop to another group.
+
+With three lanes, group ``l`` holds lane ``l`` without its MRP engine, group 3
+holds the three MRP engines, the intake, the output assembler and the core
+registers, and group 0 also holds the ring node. The feedthrough's bits even
+out the rest: none in group 0, 67 in group 2, 67 in group 1 and 131 in group 3.
+The groups then hold 2,816 to 2,821 flops and every chain is 352 or 353 flops
+long.
+
+A link from a group to an earlier one in phase shifts correctly, because the
+receiving flop samples before the sending one changes. A link to a later group
+would pass a bit through two flops in one shift cycle, and static timing would
+not see it, so chains stay inside their group. The quarter-period offsets give
+paths between groups at least 1.25 ns of hold margin in shift, so the hold work
+is inside each group, where a hop from one scan flop to the next is about
+40 ps at FF.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height of 1.6:1 sized for 52%
+starting utilization, counted as the standard-cell area of the synthesized
+netlist plus the macro area, over the core area. With 7,801 um2 of cells and
+5,056 um2 of macros the core is 198.7 x 124.5 um (24,728 um2) and the die
+200.8 x 126.6 um.
+
+Each lane owns one quadrant: lane 0 north-west, lane 1 north-east and lane 2
+south-west. Its two SRAMs and its plane-state file sit flush with the north
+edge (lanes 0 and 1) or the south edge (lane 2) at the outer end, mirrored so
+that their M4 pins face the lane's context formation. Macros are never rotated,
+because their pins need horizontal access on M4. At least 5 um stays clear in
+front of every macro pin edge, for pin access and for the hold buffers of the
+SRAM inputs, so a lane's row of three macros is about 57 um long and the
+macro-free centre band is 85 um wide. The south-east quadrant holds no macros.
+
+Pins follow the interface's order: intake, ring and scan inputs on the west
+edge, codestream and scan outputs on the east edge, ``ft_in`` on the north and
+``ft_out`` on the south, with ``ft_in[i]`` and ``ft_out[i]`` at one x. Signals
+use M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+VDD and VSS come from bumps on a 50 um pitch over the whole outline,
+alternating in a checkerboard and centred on the outline. Each bump lands on M9
+under a pad about 20 um across, and its feed points are the M9 straps under the
+pad. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps shared with
+signals, and wide M8 and M9 straps that carry only power. Each macro gets M5
+and M6 straps over its M4 supply pins.
+
+The limit is 3% static drop per rail at 1.25 times the power of each workload.
+Static drop is linear in current, so this equals 2.4% at the workload's own
+power, which is the bar that sign-off applies. We split the 2.4% as 1.0% from
+the bumps to M7, 1.0% from M7 to the rails and 0.4% of margin. The two
+workloads are the functional peak (every lane coding dense planes at 850 MHz,
+bench run ``dense``) and scan shift at 200 MHz with random fill (bench run
+``shift``). Each 256x64 SRAM counts 2.0 mW and each 128x64 file 1.5 mW in both.
+These SRAM figures are estimates, and so is every drop that rests on them.
