@@ -192,3 +192,11 @@ clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQUIV_DIR)
 
 FORCE:
+
+# Staggered-shift flush of every scan chain in the simulator, on the stitched netlist
+# unless SCAN_NETLIST names another, such as the final one
+.PHONY: scan-shift
+SCAN_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
+SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.txt
+scan-shift:
+	SIM="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) sh scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
