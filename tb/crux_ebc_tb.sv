@@ -195,6 +195,13 @@ module crux_ebc_tb;
   real    in_done_ns[int];
   real    out_done_ns[int];
 
+  // Scan shift run: the port checks stop while the chains shift
+  localparam real SHIFT_PERIOD_NS = 5.0;
+  localparam real SHIFT_HIGH_NS = 2.5;
+  localparam real SCAN_INPUT_DELAY_NS = 2.0;
+  localparam int  SHIFT_CYCLES = 400;
+  bit     shift_on = 1'b0;
+
   // Feedthrough history, by cycle modulo 4
   logic [FT_WIDTH-1:0] ft_history [0:3];
 
@@ -468,6 +475,9 @@ module crux_ebc_tb;
       fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
       $fatal(1, "watchdog");
     end
+    if (shift_on) begin
+      return;
+    end
 
     // reset window
     if (core_edges_after_fall() >= CORE_QUIET_FROM) begin
@@ -563,6 +573,11 @@ module crux_ebc_tb;
     bit core_running;
     bit present;
 
+    if (shift_on) begin
+      in_valid = 1'b0;
+      out_ready = 1'b1;
+      return;
+    end
     noise = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     ft_in = noise[FT_WIDTH-1:0];
     core_running = core_driven() && lanes > 0;
@@ -604,6 +619,9 @@ module crux_ebc_tb;
   // Ring clock: sample on the rising edge
   task automatic sample_ring();
     ring_cycle++;
+    if (shift_on) begin
+      return;
+    end
     if (ring_cycle - ring_fall_edge + 1 >= RING_QUIET_FROM) begin
       ring_checks_on = 1'b1;
     end
@@ -659,6 +677,10 @@ module crux_ebc_tb;
   task automatic drive_ring();
     logic [17:0] beat;
 
+    if (shift_on) begin
+      ring_in_valid = 1'b0;
+      return;
+    end
     // Queued beats wait for the end of a ring reset unless the gate is open.
     if (ring_tx.size() > 0 && (!ring_tx_gate || ring_driven())) begin
       beat = ring_tx.pop_front();
@@ -1661,9 +1683,57 @@ module crux_ebc_tb;
     error_block(LAST_EARLY, 0);
   endtask
 
+  // scan shift with random fill: activity for the shift power
+  task automatic set_scan_clock(input int group, input logic level);
+    case (group)
+      0: scan_clk0 = level;
+      1: scan_clk1 = level;
+      2: scan_clk2 = level;
+      default: scan_clk3 = level;
+    endcase
+  endtask
+
+  task automatic shift_group(input int group);
+    int chains_per_group;
+    chains_per_group = SCAN_CHAINS / SCAN_GROUPS;
+    #(group * SHIFT_PERIOD_NS / SCAN_GROUPS);
+    repeat (SHIFT_CYCLES) begin
+      set_scan_clock(group, 1'b1);
+      #(SCAN_INPUT_DELAY_NS);
+      for (int chain = group * chains_per_group; chain < (group + 1) * chains_per_group; chain++) begin
+        scan_in[chain] = 1'($urandom);
+      end
+      #(SHIFT_HIGH_NS - SCAN_INPUT_DELAY_NS);
+      set_scan_clock(group, 1'b0);
+      #(SHIFT_PERIOD_NS - SHIFT_HIGH_NS);
+    end
+  endtask
+
+  // The functional clocks keep running, but the group muxes pass only the
+  // scan clocks. Nothing at the ports is known in shift: the RTL has no chains.
+  task automatic run_shift();
+    real start_ns;
+
+    core_cycles(2);
+    shift_on = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    start_ns = ($floor($realtime / SHIFT_PERIOD_NS) + 2.0) * SHIFT_PERIOD_NS;
+    #(start_ns - $realtime);
+    for (int group = 0; group < SCAN_GROUPS; group++) begin
+      fork
+        automatic int fixed = group;
+        shift_group(fixed);
+      join_none
+    end
+    wait fork;
+    $display("FIGURE shift_from_ns %0d", longint'(start_ns));
+    $display("FIGURE shift_to_ns %0d", longint'(start_ns + SHIFT_CYCLES * SHIFT_PERIOD_NS));
+  endtask
+
   // Each run is a process of its own, which keeps the generated code of any
   // one process small enough to compile quickly.
-  string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error"};
+  string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error", "shift"};
   bit    run_started = 1'b0;
   bit    run_finished = 1'b0;
 
@@ -1731,6 +1801,14 @@ module crux_ebc_tb;
     end
   end
 
+  initial begin : shift
+    wait (run_started);
+    if (test_name == "shift") begin
+      run_shift();
+      run_finished = 1'b1;
+    end
+  end
+
   // Main sequence
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1746,12 +1824,12 @@ module crux_ebc_tb;
     run_started = 1'b1;
     wait (run_finished);
 
-    // nothing left over
+    // nothing left over, unless the chains have shifted
     core_cycles(20);
-    if (out_valid) begin
+    if (!shift_on && out_valid) begin
       fail("codestream beat left over at the end");
     end
-    if (ring_rx.size() != 0) begin
+    if (!shift_on && ring_rx.size() != 0) begin
       fail($sformatf("frame %h came back unasked", ring_rx[0]));
     end
     $display("%s: %0d blocks, %0d cycles", test_name, block_number, cycle);
