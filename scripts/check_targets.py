@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+"""Holds the build of crux_ebc to the targets that sign-off does not measure."""
+
+import argparse
+import json
+import re
+import sys
+
+SLVT_SHARE_MAX = 0.25
+STARTING_UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.005
+# The specification allows 3% per rail at 1.25 times the workload's power. Sign-off
+# reports the drop at the workload's own power, and static drop scales with current.
+IR_DROP_PCT_MAX = 3.0 / 1.25
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as stream:
+            return stream.read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+
+
+# SLVT share
+def slvt_share(netlist):
+    masters = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", read_text(netlist), re.M)
+    cells = [master for master in masters if not master.startswith(PHYSICAL_ONLY)]
+    if not cells:
+        raise Unreadable(f"no standard cell instances in {netlist}")
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    return slvt / len(cells), slvt, len(cells)
+
+
+# Utilization
+def read_lef_cells(paths):
+    cells = {}
+    for path in paths:
+        name = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                cells[name] = {"class": "", "size": None}
+            elif name and words[0] == "CLASS" and not cells[name]["class"]:
+                cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                cells[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return cells
+
+
+def utilization(def_file, lef_files):
+    cells = read_lef_cells(lef_files)
+    text = read_text(def_file)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise Unreadable(f"no UNITS in {def_file}")
+    units = float(units.group(1))
+
+    # The core is the box around the rows and the macros, since rows are cut at macros.
+    rows = []
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) ", text, re.M):
+        x, y, columns, step = (int(value) for value in row.groups())
+        rows.append((x, y, x + columns * step))
+    if not rows:
+        raise Unreadable(f"no rows in {def_file}")
+    levels = sorted({y for _, y, _ in rows})
+    height = min((upper - lower for lower, upper in zip(levels, levels[1:])), default=0)
+    boxes = [(x, y, end, y + height) for x, y, end in rows]
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise Unreadable(f"no COMPONENTS in {def_file}")
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section.group(1), re.M | re.S):
+        master = component.group(2)
+        if master not in cells or cells[master]["size"] is None:
+            raise Unreadable(f"{def_file}: no LEF size for {master}")
+        width, height = cells[master]["size"]
+        if cells[master]["class"].startswith("BLOCK"):
+            macro_area += width * height
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", component.group(3))
+            if not placed:
+                raise Unreadable(f"{def_file}: macro {component.group(1)} is not placed")
+            x, y = int(placed.group(1)), int(placed.group(2))
+            turned = placed.group(3) in ("E", "W", "FE", "FW")
+            span_x, span_y = (height, width) if turned else (width, height)
+            boxes.append((x, y, x + round(span_x * units), y + round(span_y * units)))
+        elif not master.startswith(PHYSICAL_ONLY) and cells[master]["class"].startswith("CORE"):
+            cell_area += width * height
+    core_width = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) / units
+    core_height = (max(box[3] for box in boxes) - min(box[1] for box in boxes)) / units
+    return (cell_area + macro_area) / (core_width * core_height), cell_area, macro_area, core_width, core_height
+
+
+# Static IR drop
+def ir_drops(report_file):
+    try:
+        report = json.loads(read_text(report_file))
+    except json.JSONDecodeError as error:
+        raise Unreadable(f"{report_file} is not JSON: {error}")
+    name = report.get("name", report_file)
+    check = report.get("checks", {}).get("ir")
+    if not check or "ir" in report.get("not_run", []) or check.get("status") == "n/a":
+        raise Unreadable(f"{name}: the ir check did not run")
+    drops = {}
+    for item in check.get("items", []):
+        if not item["name"].startswith("drop/"):
+            continue
+        value = re.match(r"\s*([-+]?\d+\.?\d*(?:[eE][-+]?\d+)?) %", item.get("text", ""))
+        if item.get("status") == "error" or not value:
+            raise Unreadable(f"{name}: no drop measured on {item['name'][5:]} ({item.get('text', '')})")
+        drops[item["name"][5:]] = float(value.group(1))
+    if not drops:
+        raise Unreadable(f"{name}: the ir check names no supply net")
+    worst = report.get("figures", {}).get("ir_drop_pct")
+    if worst is None:
+        raise Unreadable(f"{name}: no figure ir_drop_pct, so not every net was analysed")
+    return name, drops, worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/layout/11_final.v", help="netlist for the SLVT share")
+    parser.add_argument("--def", dest="def_file", default="build/layout/1_floorplan.def",
+                        help="floorplan DEF for the starting utilization")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--report", action="append", default=[],
+                        help="sign-off report.json of a workload, for the static IR drop; may be repeated")
+    args = parser.parse_args()
+
+    results = []
+
+    def judge(target, passed, text):
+        results.append(passed)
+        print(f"check_targets: {'PASS' if passed else 'FAIL'} {target}: {text}")
+
+    try:
+        share, slvt, total = slvt_share(args.netlist)
+        judge("slvt_share", share <= SLVT_SHARE_MAX,
+              f"{100 * share:.1f}% ({slvt} of {total} cells, at most {100 * SLVT_SHARE_MAX:.0f}%) in {args.netlist}")
+    except Unreadable as error:
+        judge("slvt_share", False, str(error))
+
+    try:
+        used, cell_area, macro_area, width, height = utilization(args.def_file, args.lef)
+        judge("starting_utilization", abs(used - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"{100 * used:.1f}% ({100 * STARTING_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points), "
+              f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 in a core of {width:.2f} x {height:.2f} um, "
+              f"{args.def_file}")
+    except Unreadable as error:
+        judge("starting_utilization", False, str(error))
+
+    for report_file in args.report:
+        try:
+            name, drops, worst = ir_drops(report_file)
+        except Unreadable as error:
+            judge("ir_drop", False, str(error))
+            continue
+        for net, drop in sorted(drops.items()):
+            judge(f"ir_drop {name} {net}", drop <= IR_DROP_PCT_MAX,
+                  f"{drop:.3g}% at the workload's power (at most {IR_DROP_PCT_MAX:.1f}%, "
+                  f"which is 3% at 1.25 times the power)")
+        if abs(worst - max(drops.values())) > 1e-3 * max(1.0, worst):
+            judge(f"ir_drop {name}", False, f"figure ir_drop_pct {worst:.3g}% differs from the worst net, "
+                  f"{max(drops.values()):.3g}%")
+
+    missed = results.count(False)
+    print(f"check_targets: {'FAIL' if missed else 'PASS'}, {len(results) - missed} of {len(results)} targets met")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
