@@ -19,22 +19,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=frame_error"
+      "+test=frame_error",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",
