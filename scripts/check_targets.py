@@ -122,7 +122,8 @@ def ir_drops(report_file):
             raise Unreadable(f"{name}: no drop measured on {item['name'][5:]} ({item.get('text', '')})")
         drops[item["name"][5:]] = float(value.group(1))
     if not drops:
-        raise Unreadable(f"{name}: the ir check names no supply net")
+        said = "; ".join(item.get("text", "") for item in check.get("items", []))
+        raise Unreadable(f"{name}: the ir check ({check.get('status')}) gave no drop per net: {said}")
     worst = report.get("figures", {}).get("ir_drop_pct")
     if worst is None:
         raise Unreadable(f"{name}: no figure ir_drop_pct, so not every net was analysed")
