@@ -260,11 +260,38 @@ def directed_case():
     return blocks, notes
 
 
+def sparse_block(rng, band, top, count):
+    """A few samples below 2^(top+1), redrawn until every segment fits one beat."""
+    while True:
+        values = [0] * AREA
+        for _ in range(count):
+            values[rng.randrange(AREA)] = signed(rng, rng.randrange(1, 1 << (top + 1)))
+        values[rng.randrange(AREA)] = signed(rng, 1 << top | rng.randrange(1 << top))
+        segments = model.code_block(values, band)
+        if model.top_plane(values) == top and all(len(data) <= 8 for _, _, data in segments):
+            return values
+
+
+def sparse_case():
+    rng = random.Random(23)
+    blocks = [([0] * AREA, model.LL)]
+    notes = ["all-zero block, one marker segment"]
+    for band in (model.HL, model.LH, model.HH):
+        blocks.append((sparse_block(rng, band, 3, 8), band))
+        notes.append(f"top plane 3, band {band}, every segment of one beat")
+    blocks.append((sparse_block(rng, model.HH, 0, 4), model.HH))
+    notes.append("top plane 0, band 3, one CUP segment")
+    blocks.append((sparse_block(rng, model.LH, 1, 6), model.LH))
+    notes.append("top plane 1, band 2, every segment of one beat")
+    return blocks, notes
+
+
 CASES = {
     "natural": natural_case,
     "dense": dense_case,
     "directed": directed_case,
     "short": short_case,
+    "sparse": sparse_case,
 }
 
 
