@@ -194,6 +194,8 @@ module crux_ebc_tb;
   longint out_done_cycle[int];
   real    in_done_ns[int];
   real    out_done_ns[int];
+  bit     beat_log_on = 1'b0;
+  int     beat_log[$];
 
   // Scan shift run: the port checks stop while the chains shift
   localparam real SHIFT_PERIOD_NS = 5.0;
@@ -395,6 +397,9 @@ module crux_ebc_tb;
     pass = int'(out_pass);
     where = $sformatf("beat lane %0d pass %0d plane %0d", lane, pass, out_plane);
     last_beat_cycle = cycle;
+    if (beat_log_on) begin
+      beat_log.push_back(4 * lane + pass);
+    end
     if (lane >= lanes) begin
       fail($sformatf("%s: out_lane beyond the %0d lanes", where, lanes));
       return;
@@ -1683,6 +1688,169 @@ module crux_ebc_tb;
     error_block(LAST_EARLY, 0);
   endtask
 
+  // Hold the intake before a beat of a block, counted from reset
+  task automatic intake_hold(input int number, input int beat);
+    longint start;
+    int started;
+    started = beat == 0 ? number : number + 1;
+    start = cycle;
+    while (block_number < started) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("intake did not reach block %0d", number));
+        $fatal(1, "watchdog");
+      end
+    end
+    intake_stop_at = beat;
+    while (!(intake_busy && block_number == started && intake_beat == beat && !in_valid)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("intake did not reach beat %0d of block %0d", beat, number));
+        $fatal(1, "watchdog");
+      end
+    end
+  endtask
+
+  // Blocks of the sparse case
+  localparam int SPARSE_ZERO = 0;
+  localparam int SPARSE_FOUR_PLANES = 1;
+  localparam int SPARSE_ONE_PLANE = 4;
+  localparam int SPARSE_TWO_PLANES = 5;
+  localparam int HOLD_SETTLE = 3000;
+
+  // Offsets of the last beat from the release of out_ready, in cycles. The
+  // RTL lines the descriptor up with the start at -2.
+  localparam int RACE_LATEST = 4;
+  localparam int RACE_OFFSETS = 12;
+
+  // Descriptor arriving as the lane starts the block ahead of it. With
+  // out_ready low, the next two lanes fill the port queue with their markers,
+  // so the target lane keeps its first all-zero block (C) busy, and the
+  // second one (D) waits in its descriptor queue. The last beat of the third
+  // block (E) is then taken at an offset from the release of out_ready. One
+  // offset makes the descriptor of E arrive in the cycle in which D starts.
+  task automatic descriptor_race(input int offset, input int last_block);
+    int first;
+    first = block_number;
+    ready_low = 1'b1;
+    repeat (8) enqueue("sparse", 1, SPARSE_ZERO, LAST_NORMAL);
+    enqueue("sparse", 1, last_block, LAST_NORMAL);
+    intake_hold(first + 8, 255);
+    core_cycles(50);
+    if (offset >= 0) begin
+      ready_low = 1'b0;
+      core_cycles(offset);
+      intake_stop_at = -1;
+    end else begin
+      intake_stop_at = -1;
+      core_cycles(-offset);
+      ready_low = 1'b0;
+    end
+    wait_traffic_done(40000);
+
+    // one more block, so that the next race targets the next lane
+    enqueue("sparse", 1, SPARSE_ZERO, LAST_NORMAL);
+    wait_traffic_done(40000);
+  endtask
+
+  // Engine output held with out_ready low. A four-plane block whose segments
+  // fit one beat each leaves at most two words in each segment queue, with
+  // the third word of each pass still in its engine, so the lane finishes
+  // every sweep and frees the bank. The next block for that lane, two blocks
+  // later, must then be taken at once.
+  task automatic held_output_bank(input int block);
+    int first;
+    first = block_number;
+    ready_low = 1'b1;
+    enqueue("sparse", 1, block, LAST_NORMAL);
+    repeat (6) enqueue("sparse", 1, SPARSE_ZERO, LAST_NORMAL);
+    intake_hold(first + 6, 0);
+    core_cycles(HOLD_SETTLE);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      #0.01;
+      if (in_ready !== 1'b1) begin
+        fail($sformatf("in_ready is 0 before block %0d, whose lane has a free bank while out_ready is low", first + 6));
+      end
+    end
+    @(negedge clk);
+    intake_stop_at = -1;
+    ready_low = 1'b0;
+    wait_traffic_done(40000);
+  endtask
+
+  // Round-robin after a long hold. Every lane codes a four-plane block with
+  // out_ready low. Its first three sweeps cannot stall, so each pass has the
+  // words of its first two segments waiting, less the two beats in the port
+  // queue. Each such stream must leave among the next 3 * LANES beats.
+  task automatic held_output_round_robin();
+    int ready_words[4][3];
+    bit served;
+    longint start;
+    string streams;
+    ready_low = 1'b1;
+    for (int l = 0; l < lanes; l++) begin
+      enqueue("sparse", 1, SPARSE_FOUR_PLANES + l % 3, LAST_NORMAL);
+    end
+    wait_blocks_in(blocks_in + lanes, 40000);
+    core_cycles(HOLD_SETTLE);
+    foreach (ready_words[l, p]) begin
+      ready_words[l][p] = l < lanes ? 2 : 0;
+    end
+    beat_log.delete();
+    beat_log_on = 1'b1;
+    ready_low = 1'b0;
+    start = cycle;
+    while (beat_log.size() < 2 + 3 * lanes) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%0d beats left after out_ready rose", beat_log.size()));
+        $fatal(1, "watchdog");
+      end
+    end
+    beat_log_on = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      ready_words[beat_log[i] / 4][beat_log[i] % 4]--;
+    end
+    streams = "";
+    foreach (beat_log[i]) begin
+      streams = {streams, $sformatf(" %0d.%0d", beat_log[i] / 4, beat_log[i] % 4)};
+    end
+    for (int l = 0; l < lanes; l++) begin
+      for (int p = 0; p < 3; p++) begin
+        served = 1'b0;
+        for (int i = 2; i < beat_log.size(); i++) begin
+          served = served || beat_log[i] == 4 * l + p;
+        end
+        if (ready_words[l][p] > 0 && !served) begin
+          fail($sformatf("lane %0d pass %0d waited for more than %0d beats with a word ready, lane.pass of the first beats:%s", l, p, 3 * lanes - 1, streams));
+        end
+      end
+    end
+    wait_traffic_done(40000);
+  endtask
+
+  task automatic run_queues();
+    load_case("sparse");
+    cycle_limit = 400000;
+    ready_pct = 100;
+    intake_gap_pct = 0;
+
+    // Races from late to early, each offset for every lane in turn. The
+    // last block alternates, so a descriptor that was lost shows as another
+    // block.
+    for (int i = 0; i < RACE_OFFSETS * lanes; i++) begin
+      descriptor_race(RACE_LATEST - i / lanes, (i / lanes) % 2 == 0 ? SPARSE_ONE_PLANE : SPARSE_TWO_PLANES);
+    end
+
+    for (int l = 0; l < lanes; l++) begin
+      held_output_bank(SPARSE_FOUR_PLANES + l % 3);
+    end
+    held_output_round_robin();
+    expect_counters();
+    expect_register(REG_STATUS, 32'h0, '1);
+  endtask
+
   // scan shift with random fill: activity for the shift power
   task automatic set_scan_clock(input int group, input logic level);
     case (group)
@@ -1733,7 +1901,7 @@ module crux_ebc_tb;
 
   // Each run is a process of its own, which keeps the generated code of any
   // one process small enough to compile quickly.
-  string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error", "shift"};
+  string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error", "queues", "shift"};
   bit    run_started = 1'b0;
   bit    run_finished = 1'b0;
 
@@ -1797,6 +1965,14 @@ module crux_ebc_tb;
     wait (run_started);
     if (test_name == "frame_error") begin
       run_frame_error();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin : queues
+    wait (run_started);
+    if (test_name == "queues") begin
+      run_queues();
       run_finished = 1'b1;
     end
   end
