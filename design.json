@@ -70,6 +70,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=frame_error",
+      "+test=queues",
       "+test=shift"
     ]
   },
