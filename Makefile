@@ -53,7 +53,7 @@ export SLOW_LIBS := $(CELL_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIBS)
 export SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place cts global-route route final gds clock-report ci-flow eqcheck early check-floorplan timing versions clean FORCE
+.PHONY: all synth floorplan place cts global-route route final gds clock-report signoff ci-flow eqcheck early check-floorplan timing versions clean FORCE
 all: place
 
 # Stage sums
@@ -133,6 +133,23 @@ $(LAYOUT_DIR)/gds.sum: $(LAYOUT_DIR)/11_final.odb FORCE
 $(FINAL_GDS): $(LAYOUT_DIR)/gds.sum
 	$(call timed,layout,gds,$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/11_final.def -rd gds_file=$@ \
 	  -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/stream_gds.py,$(LAYOUT_DIR)/gds.log)
+
+# Sign-off of the routed block: functional peak, then the shift variant
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
+signoff: $(LAYOUT_DIR)/signoff.done
+
+$(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
+	@$(call refresh_sum,$(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/11_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),)
+
+$(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
+	@rm -f $@
+	signoff run $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
+	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/11_final.v
+	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(LAYOUT_DIR)/signoff_func.log $(LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@touch $@
 
 # Clock insertion delay and skew by group and mode on the last routed database
 CLOCK_REPORT := $(LAYOUT_DIR)/clock_report.txt

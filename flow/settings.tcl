@@ -36,7 +36,9 @@ set tap_macro_halo 1.0
 # Signals stay on M1 to M7. M8 and M9 carry power only.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set signal_layer_bottom M1
+# The detailed router starts at M2 too. Its own M1 wires at cell pins broke the kit's
+# rule that a V0 be exactly as wide as the M1 over it (V0.M1.AUX.3).
+set signal_layer_bottom M2
 set signal_layer_top M7
 
 # Pins

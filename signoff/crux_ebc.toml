@@ -1,10 +1,33 @@
 # Crux-EBC sign-off configuration, with the limits of the specification
 include = "signoff/crux_ebc.limits.toml"
 design = "design.json"
+name = "crux_ebc-$variant"
+
+# The shift variant: signoff run signoff/crux_ebc.toml -D variant=shift -D run=shift
+#   -D window_from=shift_from_ns -D window_to=shift_to_ns
+[vars]
+variant = "func"
+run = "dense"
+window_from = "busy_from_ns"
+window_to = "busy_to_ns"
 
 [files]
 synth = "build/synth/crux_ebc.v"
-def = "build/layout/6_detail_place.def"
+def = "build/layout/11_final.def"
+gds = "build/layout/crux_ebc.gds"
+
+# Power and drop at the typical corner, over the window in which every lane codes (func)
+# or the chains shift (shift). The feed points are the M9 straps under the bump pads:
+# bumps on a 50 um pitch, centred on the outline, VDD and VSS in a checkerboard, each
+# with a pad of about 20 um. scripts/flow_bumps.py writes them from the final DEF.
+[power]
+mode = "$variant"
+workload = "test=$run"
+from_ns = "$window_from"
+to_ns = "$window_to"
+# 7 VDD and 8 VSS bumps on a 50 um pitch over a die of 200.826 x 126.630 um
+sources.VDD = [["M9", 5.280, 55.315], ["M9", 5.280, 63.315], ["M9", 5.280, 71.315], ["M9", 56.480, 5.315], ["M9", 56.480, 13.315], ["M9", 56.480, 21.315], ["M9", 50.080, 5.315], ["M9", 50.080, 13.315], ["M9", 50.080, 21.315], ["M9", 43.680, 5.315], ["M9", 43.680, 13.315], ["M9", 43.680, 21.315], ["M9", 56.480, 105.315], ["M9", 56.480, 113.315], ["M9", 56.480, 121.315], ["M9", 50.080, 105.315], ["M9", 50.080, 113.315], ["M9", 50.080, 121.315], ["M9", 43.680, 105.315], ["M9", 43.680, 113.315], ["M9", 43.680, 121.315], ["M9", 107.680, 55.315], ["M9", 107.680, 63.315], ["M9", 107.680, 71.315], ["M9", 101.280, 55.315], ["M9", 101.280, 63.315], ["M9", 101.280, 71.315], ["M9", 94.880, 55.315], ["M9", 94.880, 63.315], ["M9", 94.880, 71.315], ["M9", 158.880, 5.315], ["M9", 158.880, 13.315], ["M9", 158.880, 21.315], ["M9", 152.480, 5.315], ["M9", 152.480, 13.315], ["M9", 152.480, 21.315], ["M9", 146.080, 5.315], ["M9", 146.080, 13.315], ["M9", 146.080, 21.315], ["M9", 139.680, 5.315], ["M9", 139.680, 13.315], ["M9", 139.680, 21.315], ["M9", 158.880, 105.315], ["M9", 158.880, 113.315], ["M9", 158.880, 121.315], ["M9", 152.480, 105.315], ["M9", 152.480, 113.315], ["M9", 152.480, 121.315], ["M9", 146.080, 105.315], ["M9", 146.080, 113.315], ["M9", 146.080, 121.315], ["M9", 139.680, 105.315], ["M9", 139.680, 113.315], ["M9", 139.680, 121.315], ["M9", 197.280, 55.315], ["M9", 197.280, 63.315], ["M9", 197.280, 71.315], ["M9", 190.880, 55.315], ["M9", 190.880, 63.315], ["M9", 190.880, 71.315]]
+sources.VSS = [["M9", 8.480, 5.315], ["M9", 8.480, 13.315], ["M9", 8.480, 21.315], ["M9", 2.080, 5.315], ["M9", 2.080, 13.315], ["M9", 2.080, 21.315], ["M9", 8.480, 105.315], ["M9", 8.480, 113.315], ["M9", 8.480, 121.315], ["M9", 2.080, 105.315], ["M9", 2.080, 113.315], ["M9", 2.080, 121.315], ["M9", 59.680, 55.315], ["M9", 59.680, 63.315], ["M9", 59.680, 71.315], ["M9", 53.280, 55.315], ["M9", 53.280, 63.315], ["M9", 53.280, 71.315], ["M9", 46.880, 55.315], ["M9", 46.880, 63.315], ["M9", 46.880, 71.315], ["M9", 40.480, 55.315], ["M9", 40.480, 63.315], ["M9", 40.480, 71.315], ["M9", 110.880, 5.315], ["M9", 110.880, 13.315], ["M9", 110.880, 21.315], ["M9", 104.480, 5.315], ["M9", 104.480, 13.315], ["M9", 104.480, 21.315], ["M9", 98.080, 5.315], ["M9", 98.080, 13.315], ["M9", 98.080, 21.315], ["M9", 91.680, 5.315], ["M9", 91.680, 13.315], ["M9", 91.680, 21.315], ["M9", 110.880, 105.315], ["M9", 110.880, 113.315], ["M9", 110.880, 121.315], ["M9", 104.480, 105.315], ["M9", 104.480, 113.315], ["M9", 104.480, 121.315], ["M9", 98.080, 105.315], ["M9", 98.080, 113.315], ["M9", 98.080, 121.315], ["M9", 91.680, 105.315], ["M9", 91.680, 113.315], ["M9", 91.680, 121.315], ["M9", 155.680, 55.315], ["M9", 155.680, 63.315], ["M9", 155.680, 71.315], ["M9", 149.280, 55.315], ["M9", 149.280, 63.315], ["M9", 149.280, 71.315], ["M9", 142.880, 55.315], ["M9", 142.880, 63.315], ["M9", 142.880, 71.315], ["M9", 194.080, 5.315], ["M9", 194.080, 13.315], ["M9", 194.080, 21.315], ["M9", 194.080, 105.315], ["M9", 194.080, 113.315], ["M9", 194.080, 121.315]]
 
 [[mode]]
 name = "func"
@@ -74,3 +97,35 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# Crossings between the core clock and the ring clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge", "u_ring_node.core_end_reset", "u_ring_node.request", "u_ring_node.ring_end_reset"]
+reason = "ring-to-core handshake: request and acknowledge, and each domain's end of reset as a level, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold", "u_ring_node.error_hold"]
+reason = "read data and error flag, loaded in the core domain the cycle before acknowledge rises and held until the next request, so the ring takes them only after it has seen acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.data_high", "u_ring_node.data_low", "u_ring_node.header"]
+reason = "write data and frame header held in the ring domain while request is high, so the core takes them only after it has seen request"
+
+# Resets: asynchronous at the port, synchronized into their own domain. Shift mode
+# holds test_mode and scan_en and is not searched for crossings.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted and released through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "ring reset, asserted and released through a two-flop synchronizer on ring_clk"
