@@ -33,6 +33,7 @@ module ebc_intake #(
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int LANE_SLOTS = 1 << LANE_BITS;
 
   // Port registers
   logic        port_take;
@@ -143,9 +144,19 @@ module ebc_intake #(
     end
   end
 
+  // Lane-indexed reads go through copies that cover every value of the lane
+  // counter. With three lanes the counter never reaches 3, but a read beyond
+  // an array is not defined, and synthesis and the equivalence check would
+  // each choose their own value for it.
+  logic [LANE_SLOTS-1:0] free_by_lane;
+  logic [LANE_SLOTS-1:0] fill_by_lane;
+
+  assign free_by_lane = LANE_SLOTS'(bank_free);
+  assign fill_by_lane = LANE_SLOTS'(fill_bank);
+
   always_ff @(posedge beat_clk) begin
     if (block_start) begin
-      current_bank <= fill_bank[lane];
+      current_bank <= fill_by_lane[lane];
     end
   end
 
@@ -162,12 +173,12 @@ module ebc_intake #(
   logic       ready_next;
 
   assign seen_beats = {1'b0, beat_index} + {8'd0, beat_valid};
-  assign next_lane_free = bank_free[next_lane];
+  assign next_lane_free = free_by_lane[next_lane];
 
   always_comb begin
     start_lane_free = 1'b1;
     if (seen_beats == 9'd0) begin
-      start_lane_free = bank_free[lane];
+      start_lane_free = free_by_lane[lane];
     end
     if (seen_beats == 9'd256) begin
       start_lane_free = next_lane_free;
@@ -223,7 +234,7 @@ module ebc_intake #(
   end
 
   always_ff @(posedge beat_clk) begin
-    write_bank <= first_beat ? fill_bank[lane] : current_bank;
+    write_bank <= first_beat ? fill_by_lane[lane] : current_bank;
     write_address <= beat_index;
     write_data <= beat_data;
   end
