@@ -210,6 +210,15 @@ clean:
 
 FORCE:
 
+# Four-state reset check of the control outputs, on the RTL
+.PHONY: reset-xcheck ci
+reset-xcheck:
+	SIM="$(SIM_RUN)" sh scripts/reset_xcheck.sh
+
+# Every CI step, with a count at the end
+ci:
+	bash scripts/ci.sh
+
 # Staggered-shift flush of every scan chain in the simulator, on the stitched netlist
 # unless SCAN_NETLIST names another, such as the final one
 .PHONY: scan-shift
