@@ -226,3 +226,17 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.txt
 scan-shift:
 	SIM="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) sh scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+
+# Hand-off views: routed database, GDS, abstract, netlist, parasitics and constraints,
+# with one timing model per corner, each written in a session of its own
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow typical fast; do \
+	  echo "handoff: $$corner"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
