@@ -240,3 +240,10 @@ handoff: $(FINAL_GDS)
 	done
 	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
+
+# Targets that sign-off does not measure: SLVT share and starting utilization on the CI
+# placement, and with REPORTS the static drop of each workload's sign-off run
+.PHONY: check-targets
+check-targets:
+	python3 scripts/check_targets.py --netlist $(LAYOUT_DIR)/5_scan_stitch.v --def $(LAYOUT_DIR)/1_floorplan.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach report,$(REPORTS),--report $(report))

@@ -45,6 +45,8 @@ step eqcheck make eqcheck
 step early make early
 step floorplan make check-floorplan
 step reset-xcheck make reset-xcheck
+step scan-shift make scan-shift
+step targets make check-targets
 
 echo
 if [ "$failed" -gt 0 ]; then
