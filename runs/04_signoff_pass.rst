@@ -19,6 +19,24 @@ staggered shift with random fill).
           drop/VSS  1.4713 % (at most 2.4), 10.3 mV at g_lane[2].u_lane.u_plane_file.u_file
   SIGNOFF PASS crux_ebc-func: 28 passed
 
+The shift variant passed every check but one. Its drop was half that of the
+functional peak, at 35.8 mW.
+
+::
+
+  PASS  ir           2 of 2 items passed
+          drop/VDD  0.74186 % (at most 2.4), 5.19 mV at g_lane[0].u_lane.g_bank[0].u_buffer.u_ram
+          drop/VSS  0.73257 % (at most 2.4), 5.13 mV at g_lane[2].u_lane.u_plane_file.u_file
+  FAIL  rtl          5 of 6 items passed
+          fail registers: 3 of 11271 registers' next states differ from the RTL:
+          u_intake.current_bank, u_intake.in_ready, u_intake.write_bank
+  SIGNOFF FAIL crux_ebc-shift (not signed off): 27 passed; failed: rtl
+
+The intake RTL had changed between the two runs (lane-indexed reads through
+copies), after the netlist of this layout was synthesized, so the layout was
+older than the RTL. The functional run had compared the netlist before the
+change landed. Run 5 rebuilds the layout from the new RTL.
+
 The worst setup path at SS is the MRP engine's byte-out count in lane 1
 (``count_down[0]`` to ``out_count[0]``), the C register and byte-out loop, with
 76 ps to spare. Hold is closest at the ports, where the input delays have a
