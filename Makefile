@@ -148,6 +148,8 @@ $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
 	signoff run $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/11_final.v
+	$(MAKE) reset-xcheck-final
+	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/11_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
 	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(LAYOUT_DIR)/signoff_func.log $(LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
 	@touch $@
 
@@ -244,6 +246,14 @@ handoff: $(FINAL_GDS)
 # Targets that sign-off does not measure: SLVT share and starting utilization on the CI
 # placement, and with REPORTS the static drop of each workload's sign-off run
 .PHONY: check-targets
+TARGET_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
 check-targets:
-	python3 scripts/check_targets.py --netlist $(LAYOUT_DIR)/5_scan_stitch.v --def $(LAYOUT_DIR)/1_floorplan.def \
+	python3 scripts/check_targets.py --netlist $(TARGET_NETLIST) --def $(LAYOUT_DIR)/1_floorplan.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(foreach report,$(REPORTS),--report $(report))
+
+# Four-state reset check of the final netlist, with the cell models that the scan
+# flush of the final netlist prepared
+.PHONY: reset-xcheck-final
+reset-xcheck-final:
+	SIM="$(SIM_RUN)" WORK=build/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(LAYOUT_DIR)/11_final.v \
+	  $(wildcard build/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
