@@ -12,6 +12,10 @@ violation. Both sign-off variants then ran on this database.
   figures: setup_slack_ns=0.073316 hold_slack_ns=0.000646 power_mw=60.852
   drop/VDD 1.2334 % (at most 2.4), 8.63 mV at g_lane[0].u_lane.g_bank[0].u_buffer.u_ram
   drop/VSS 1.4731 % (at most 2.4), 10.3 mV at g_lane[2].u_lane.u_plane_file.u_file
+  SIGNOFF PASS crux_ebc-shift: 28 passed
+  figures: power_mw=35.741
+  drop/VDD 0.73971 % (at most 2.4), 5.18 mV at g_lane[0].u_lane.g_bank[0].u_buffer.u_ram
+  drop/VSS 0.73357 % (at most 2.4), 5.13 mV at g_lane[2].u_lane.u_plane_file.u_file
 
 Hold now passed by only 0.6 ps, in shift at FF, on ``ring_in_valid`` into the
 ring node's input register. The next closest were ``ring_in_data`` in the same

@@ -27,17 +27,17 @@ crux_ebc-shift,bench_lanes,3
 crux_ebc-shift,bench_samples_per_kcycle,650
 crux_ebc-shift,bench_shift_from_ns,325
 crux_ebc-shift,bench_shift_to_ns,2325
-crux_ebc-shift,cell_area_um2,9223.34
-crux_ebc-shift,core_area_um2,24728
-crux_ebc-shift,die_area_um2,25430.6
-crux_ebc-shift,excepted_endpoints,440
+crux_ebc-shift,cell_area_um2,9232.77
+crux_ebc-shift,core_area_um2,24775
+crux_ebc-shift,die_area_um2,25478.5
+crux_ebc-shift,excepted_endpoints,460
 crux_ebc-shift,exceptions,12
-crux_ebc-shift,hold_slack_ns,0.003646
+crux_ebc-shift,hold_slack_ns,0.000646
 crux_ebc-shift,lane_samples_per_kcycle,216.667
 crux_ebc-shift,max_delays_ns,1.176
 crux_ebc-shift,period_ns,1.176
-crux_ebc-shift,power_mw,35.7517
-crux_ebc-shift,setup_slack_ns,0.076402
-crux_ebc-shift,synth_cells,56417
+crux_ebc-shift,power_mw,35.7413
+crux_ebc-shift,setup_slack_ns,0.073316
+crux_ebc-shift,synth_cells,56784
 crux_ebc-shift,timed_endpoints,46892
-crux_ebc-shift,wire_length_um,365442
+crux_ebc-shift,wire_length_um,356604
