@@ -1173,6 +1173,40 @@ module crux_ebc_tb;
     expect_register(REG_STATUS, 32'h0, '1);
   endtask
 
+  // Blocks of the directed case
+  localparam int DIRECTED_ZERO = 0;
+  localparam int DIRECTED_R4 = 3;
+
+  // Offsets of the output hold, in cycles from the first intake beat of R4
+  localparam int TERMINATION_HOLD_FIRST = 2910;
+  localparam int TERMINATION_HOLD_STEP = 4;
+  localparam int TERMINATION_HOLDS = 12;
+  localparam int TERMINATION_HOLD_END = 3400;
+
+  // MRP termination at a plane change under a held port. In lane 2, R4
+  // pushes a word of its raw MRP pass of plane 3 while the termination of that
+  // pass waits behind it, with the plane 2 records already queued. The
+  // offsets drop out_ready so that this word finds the MRP segment queue
+  // full, and the last word of the segment must still carry plane 3.
+  task automatic held_raw_termination(input int offset);
+    int lane;
+    int first;
+    lane = lanes > 2 ? 2 : lanes - 1;
+    first = block_number;
+    while (first % lanes != lane) begin
+      enqueue("directed", 1, DIRECTED_ZERO, LAST_NORMAL);
+      first++;
+    end
+    enqueue("directed", 1, DIRECTED_R4, LAST_NORMAL);
+    intake_hold(first, 0);
+    intake_stop_at = -1;
+    core_cycles(offset);
+    ready_low = 1'b1;
+    core_cycles(TERMINATION_HOLD_END - offset);
+    ready_low = 1'b0;
+    wait_traffic_done(40000);
+  endtask
+
   // random out_ready and intake gaps, with long output stalls
   task automatic run_backpressure();
     int short_count;
@@ -1196,6 +1230,11 @@ module crux_ebc_tb;
     end
     ready_pct = 100;
     wait_traffic_done(40000);
+
+    intake_gap_pct = 0;
+    for (int i = 0; i < TERMINATION_HOLDS; i++) begin
+      held_raw_termination(TERMINATION_HOLD_FIRST + i * TERMINATION_HOLD_STEP);
+    end
     expect_counters();
   endtask
 
