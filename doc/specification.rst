@@ -353,7 +353,10 @@ about 25 cycles. A block with 12 coded planes therefore needs about 3,400
 cycles when no queue fills, against the 6,500 allowed. The remaining cycles
 cover stalls of the MQ-coded passes in the top four planes, where one engine
 codes one decision per cycle and a CUP column can give up to ten decisions.
-With four lanes, 4 x 1,024 samples per 6,500 cycles is 0.63 samples per cycle.
+Each lane must code 1,024 samples per 6,500 cycles, 157.5 samples per 1,000
+cycles, so four lanes would take 0.63 samples per cycle and the three lanes of
+this block take 0.47. The bench measures 5,025 cycles for the slowest block of
+the workload and 650 samples per 1,000 cycles for the array, 217 for each lane.
 
 The natural-image workload is a set of generated code-blocks whose coefficients
 follow a Laplacian distribution for each subband, with the largest magnitude in
