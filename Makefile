@@ -43,7 +43,7 @@ UNIT_MODULES := ebc_intake ebc_lane ebc_output ebc_ring_node ebc_registers ebc_f
 # Build folders
 SYNTH_DIR := build/synth
 LAYOUT_DIR := build/layout
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equivalence
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 export DESIGN_TOP := $(DESIGN)
@@ -53,7 +53,7 @@ export SLOW_LIBS := $(CELL_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIBS)
 export SDC := $(FUNC_SDC)
 
-.PHONY: all synth floorplan place cts global-route route final gds clock-report signoff ci-flow eqcheck early check-floorplan timing versions clean FORCE
+.PHONY: all synth floorplan place cts global-route route final gds clock-report signoff ci-flow equivalence early check-floorplan timing versions clean FORCE
 all: place
 
 # Stage sums
@@ -182,7 +182,7 @@ ci-flow: $(CI_DB)
 
 # Equivalence of the last netlist of the CI subset with the RTL, in functional mode
 EQUIV_CLOCKS := clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
-eqcheck: $(CI_DB)
+equivalence: $(CI_DB)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/source
 	$(EQUIV_REFERENCE) --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/source/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1

@@ -41,7 +41,7 @@ step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench
 
 # Layout through global placement, its checks, equivalence, early sign-off
 step layout make ci-flow
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step reset-xcheck make reset-xcheck

@@ -140,11 +140,11 @@ class CountingEncoder(model.MqEncoder):
         self.long_shifts += int(stuffed and lps and qe == 1)
 
 
-def r11_decisions(target, helpers, seed):
+def r11_decisions(target, others, seed):
     """An LPS at Qe 0x0001 with CT 1 right after a 0xFF byte.
 
     MPS decisions take the target context up to state 45 (a long pass), then
-    random decisions in the helper contexts move C until CT is 1 and the
+    random decisions in the other contexts move C until CT is 1 and the
     pending byte is 0xFF. The LPS then shifts C by 15 bits with byte-outs
     after shifts 1 and 8, the first one stuffed. A third byte-out would need
     0xFF right after 0xFF, which the MQ coder never emits.
@@ -159,7 +159,7 @@ def r11_decisions(target, helpers, seed):
         rng = random.Random(seed * 1000 + attempt)
         trial = copy.deepcopy(encoder)
         trial_flat = list(flat)
-        bias = {label: rng.random() for label in helpers}
+        bias = {label: rng.random() for label in others}
         for _ in range(100000):
             if trial.ct == 1 and trial.data and trial.data[-1] == 0xFF:
                 before = trial.byte_outs
@@ -168,7 +168,7 @@ def r11_decisions(target, helpers, seed):
                 trial_flat.append((target, bit))
                 assert trial.byte_outs - before == 2
                 return trial_flat
-            label = rng.choice(helpers)
+            label = rng.choice(others)
             bit = int(rng.random() < bias[label])
             trial.encode(label, bit)
             trial_flat.append((label, bit))
@@ -256,8 +256,8 @@ def build(pass_type, seed, quick):
     # R11: three byte-outs in one decision after a stuffed byte
     if not quick:
         target = labels[1]
-        helpers = [label for label in labels if label != target]
-        flat = r11_decisions(target, helpers, seed)
+        others = [label for label in labels if label != target]
+        flat = r11_decisions(target, others, seed)
         stream.add_pass(9, False, split(rng, flat, slots, 0.05))
         notes.append(f"R11 sequence of {len(flat)} decisions")
 
