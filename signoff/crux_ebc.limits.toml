@@ -93,3 +93,9 @@ max = 6500
 figure = "lane_samples_per_kcycle"
 value = "bench_samples_per_kcycle / bench_lanes"
 min = 157.5
+
+# outline at RTL freeze: width to height 1.6:1 at 52% starting utilization of the frozen RTL's
+# cells and macros, die 201.204 x 126.630 um
+[[goal]]
+figure = "die_area_um2"
+max = 25479
