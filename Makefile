@@ -52,6 +52,7 @@ export CELL_LIBS MACRO_LIBS TECH_LEF CELL_LEFS RTL_FILES UNIT_MODULES DONT_USE
 export SLOW_LIBS := $(CELL_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIBS)
 export SDC := $(FUNC_SDC)
+export FUNC_SDC SHIFT_SDC
 
 .PHONY: all synth floorplan place cts global-route route final gds clock-report signoff ci-flow equivalence early check-floorplan timing versions clean FORCE
 all: place
@@ -106,7 +107,8 @@ $(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.
 $(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb))
 $(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.odb))
-$(eval $(call layout_stage,11_final,final,$(LAYOUT_DIR)/10_detail_route.odb))
+$(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,12_final,final,$(LAYOUT_DIR)/11_eco.odb))
 
 floorplan: $(LAYOUT_DIR)/2_grid.odb
 
@@ -118,7 +120,7 @@ global-route: $(LAYOUT_DIR)/9_global_route.odb
 
 route: $(LAYOUT_DIR)/10_detail_route.odb
 
-final: $(LAYOUT_DIR)/11_final.odb clock-report
+final: $(LAYOUT_DIR)/12_final.odb clock-report
 
 # GDS: the final DEF over the kit's cell layouts, with the platform's layer map
 KLAYOUT ?= klayout
@@ -127,11 +129,11 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(FINAL_GDS)
 
-$(LAYOUT_DIR)/gds.sum: $(LAYOUT_DIR)/11_final.odb FORCE
-	@$(call refresh_sum,$(LAYOUT_DIR)/11_final.def flow/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS))
+$(LAYOUT_DIR)/gds.sum: $(LAYOUT_DIR)/12_final.odb FORCE
+	@$(call refresh_sum,$(LAYOUT_DIR)/12_final.def flow/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS))
 
 $(FINAL_GDS): $(LAYOUT_DIR)/gds.sum
-	$(call timed,layout,gds,$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/11_final.def -rd gds_file=$@ \
+	$(call timed,layout,gds,$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/12_final.def -rd gds_file=$@ \
 	  -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/stream_gds.py,$(LAYOUT_DIR)/gds.log)
 
 # Sign-off of the routed block: functional peak, then the shift variant
@@ -141,15 +143,15 @@ signoff: $(LAYOUT_DIR)/signoff.done
 
 $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
 	@$(call refresh_sum,$(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
-	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/11_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),)
+	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),)
 
 $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
 	@rm -f $@
 	signoff run $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
 	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
-	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/11_final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/12_final.v
 	$(MAKE) reset-xcheck-final
-	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/11_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
+	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/12_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
 	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(LAYOUT_DIR)/signoff_func.log $(LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
 	@touch $@
 
@@ -157,10 +159,25 @@ $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
 CLOCK_REPORT := $(LAYOUT_DIR)/clock_report.txt
 clock-report: $(CLOCK_REPORT)
 
-$(CLOCK_REPORT): $(LAYOUT_DIR)/11_final.odb scripts/flow_clock_report.tcl
+$(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
 	@REPORT_DB=$< REPORT_FILE=$@ REPORT_EXTRACT=1 taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) scripts/flow_clock_report.tcl \
 	  > $(LAYOUT_DIR)/clock_report.log 2>&1 || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
 	@grep "^clock report" $(LAYOUT_DIR)/clock_report.log
+
+# Worst setup and hold of the port paths by port group, in each sign-off mode at SS and FF,
+# on the final database unless PORT_DB names another stage
+PORT_DB ?= $(LAYOUT_DIR)/12_final.odb
+PORT_EXTRACT ?= 1
+PORT_REPORT ?= $(LAYOUT_DIR)/port_timing.txt
+.PHONY: port-timing
+port-timing:
+	@rm -f $(PORT_REPORT)
+	@for mode in func shift; do for corner in slow fast; do \
+	  REPORT_DB=$(PORT_DB) REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	    REPORT_EXTRACT=$(PORT_EXTRACT) $(LAYOUT_RUN) scripts/port_timing.tcl > $(PORT_REPORT).log 2>&1 \
+	    || { tail -20 $(PORT_REPORT).log; exit 1; }; \
+	  grep "^port timing" $(PORT_REPORT).log | tee -a $(PORT_REPORT); \
+	done; done
 
 # Placed timing at SS under the layout constraints and both sign-off modes
 TIMING_MODES := flow func shift
@@ -255,5 +272,5 @@ check-targets:
 # flush of the final netlist prepared
 .PHONY: reset-xcheck-final
 reset-xcheck-final:
-	SIM="$(SIM_RUN)" WORK=build/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(LAYOUT_DIR)/11_final.v \
+	SIM="$(SIM_RUN)" WORK=build/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(LAYOUT_DIR)/12_final.v \
 	  $(wildcard build/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v

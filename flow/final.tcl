@@ -1,7 +1,7 @@
 # Final database: fillers, supply connections, and the views for sign-off and hand-off
 
 source [file join [file dirname [info script]] settings.tcl]
-open_corner_stage $detail_route_db
+open_corner_stage $eco_db
 read_built_constraints
 
 filler_placement $filler_cells

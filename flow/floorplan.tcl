@@ -150,20 +150,66 @@ proc port_bits {names} {
   return $bits
 }
 
-proc place_side {pins side layer} {
+# The macro rows stand 1.08 um from the west and east die edges, so a pin behind them
+# would be routed along that margin or over the macro. The pins go on the open spans
+# between the rows instead, spread evenly over them in the same order.
+proc open_spans {side} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set die [$block getDieArea]
   set top [expr {[$die yMax] / double($dbu)}]
-  set count [llength $pins]
+  set reach [expr {($::core_margin + 1.0) * $dbu}]
   set margin 4.0
-  set pitch [expr {floor(($top - 2 * $margin) / $count / 0.048) * 0.048}]
-  set x [expr {$side eq "west" ? 0.0 : [$die xMax] / double($dbu)}]
-  set y [expr {$top - $margin}]
-  foreach pin $pins {
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
-    set y [expr {$y - $pitch}]
+  set covered {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$side eq "west" && [$box xMin] > [$die xMin] + $reach} continue
+    if {$side eq "east" && [$box xMax] < [$die xMax] - $reach} continue
+    lappend covered [list [expr {[$box yMin] / double($dbu) - $::side_pin_clearance}] \
+      [expr {[$box yMax] / double($dbu) + $::side_pin_clearance}]]
   }
+  set spans {}
+  set low $margin
+  foreach range [lsort -real -index 0 $covered] {
+    lassign $range bottom upper
+    if {$bottom > $low} { lappend spans [list $low $bottom] }
+    set low [expr {max($low, $upper)}]
+  }
+  if {$top - $margin > $low} { lappend spans [list $low [expr {$top - $margin}]] }
+  return [lsort -real -decreasing -index 0 $spans]
+}
+
+proc place_side {pins side layer} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set spans [open_spans $side]
+  set length 0.0
+  foreach span $spans {
+    set length [expr {$length + [lindex $span 1] - [lindex $span 0]}]
+  }
+  set count [llength $pins]
+  set pitch [expr {floor($length / $count / 0.048) * 0.048}]
+  if {$pitch < $::side_pin_pitch_min} {
+    error "floorplan: $count $side pins need [expr {$count * $::side_pin_pitch_min}] um of open edge, $length um are free"
+  }
+  set x [expr {$side eq "west" ? 0.0 : [$die xMax] / double($dbu)}]
+  set placed 0
+  foreach span $spans {
+    lassign $span bottom upper
+    set room [expr {int(floor(($upper - $bottom) / $pitch)) + 1}]
+    set y [expr {floor($upper / 0.048) * 0.048}]
+    for {set i 0} {$i < $room && $placed < $count} {incr i} {
+      place_pin -pin_name [lindex $pins $placed] -layer $layer -location [list $x $y] -force_to_die_boundary
+      set y [expr {$y - $pitch}]
+      incr placed
+    }
+  }
+  if {$placed < $count} {
+    error "floorplan: only $placed of $count $side pins fit the open spans"
+  }
+  puts [format "floorplan: %d %s pins at %.3f um on %d open spans of %.1f um" $count $side $pitch [llength $spans] $length]
 }
 
 set west_pins [port_bits {

@@ -5,6 +5,7 @@ set design crux_ebc
 set platform $::env(PLATFORM_DIR)
 set build $::env(LAYOUT_DIR)
 set constraints $::env(FLOW_SDC)
+set mode_constraints [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)]
 set threads $::env(THREADS)
 
 # Kit views
@@ -43,6 +44,8 @@ set signal_layer_top M7
 
 # Pins
 set side_pin_layer M4
+set side_pin_pitch_min 0.192
+set side_pin_clearance 2.0
 set edge_pin_layer M5
 set feedthrough_pin_pitch 0.24
 
@@ -76,6 +79,7 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_sink_slew 60
 set clock_sink_cluster 24
+set macro_clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Timing repair after the tree
 # The lane buffers and plane files ask 50 ps of hold on every input. The margin covers
@@ -114,7 +118,8 @@ set clock_tree_db $build/7_clock_tree.odb
 set repair_db $build/8_repair_timing.odb
 set global_route_db $build/9_global_route.odb
 set detail_route_db $build/10_detail_route.odb
-set final_db $build/11_final.odb
+set eco_db $build/11_eco.odb
+set final_db $build/12_final.odb
 
 # Common set-up of every stage
 proc load_libraries {} {

@@ -132,7 +132,7 @@ def ir_drops(report_file):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default="build/layout/11_final.v", help="netlist for the SLVT share")
+    parser.add_argument("--netlist", default="build/layout/12_final.v", help="netlist for the SLVT share")
     parser.add_argument("--def", dest="def_file", default="build/layout/1_floorplan.def",
                         help="floorplan DEF for the starting utilization")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")

@@ -137,18 +137,25 @@ foreach corner {slow fast} {
   puts [format "clock report: port registers at %s within %.1f ps of their mean" $corner $offset]
 }
 
-# Macro clock pins against the mean of the registers of their group
+# Macro clock pins against the mean of their lane's registers
 say ""
-say "corner  macro_pin  arrival_ps  group_mean_ps"
+say "corner  macro_pin  arrival_ps  lane_mean_ps  offset_ps"
 foreach corner {slow fast} {
-  if {![dict exists $macro_arrival $corner clk]} continue
-  dict for {pin time} [dict get $macro_arrival $corner clk] {
-    regexp {g_lane\[(\d+)\]} $pin -> group
-    set times {}
-    dict for {name other} [dict get $arrival $corner clk] {
-      if {[dict exists $group_of $name] && [dict get $group_of $name] == $group} { lappend times $other }
-    }
-    say [format "%-7s %s  %.1f  %.1f" $corner $pin $time [lindex [spread $times] 0]]
+  if {![dict exists $macro_arrival $corner clk]} {
+    error "clock report: no clk arrival at the macros at the $corner corner"
   }
+  set lane_times {}
+  dict for {name other} [dict get $arrival $corner clk] {
+    if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} { dict lappend lane_times $lane $other }
+  }
+  set worst 0.0
+  dict for {pin time} [dict get $macro_arrival $corner clk] {
+    regexp {g_lane\[(\d+)\]} $pin -> lane
+    set mean [lindex [spread [dict get $lane_times $lane]] 0]
+    set offset [expr {$time - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    say [format "%-7s %s  %.1f  %.1f  %+.1f" $corner $pin $time $mean $offset]
+  }
+  puts [format "clock report: macros at %s within %.1f ps of their lane's registers" $corner $worst]
 }
 close $report

@@ -13,7 +13,7 @@ window_to = "busy_to_ns"
 
 [files]
 synth = "build/synth/crux_ebc.v"
-def = "build/layout/11_final.def"
+def = "build/layout/12_final.def"
 gds = "build/layout/crux_ebc.gds"
 
 # Power and drop at the typical corner, over the window in which every lane codes (func)
