@@ -234,6 +234,11 @@ FORCE:
 reset-xcheck:
 	SIM="$(SIM_RUN)" sh scripts/reset_xcheck.sh
 
+# Every run of the top-level bench with the checkers bound into the RTL
+.PHONY: bench-probes
+bench-probes:
+	SIM="$(SIM_RUN)" sh scripts/bench_probes.sh
+
 # Every CI step, with a count at the end
 ci:
 	bash scripts/ci.sh

@@ -2,6 +2,9 @@
 """Self-check of the reference model: decode every segment back and compare."""
 
 import argparse
+import collections
+import glob
+import os
 import random
 import sys
 
@@ -73,8 +76,48 @@ def extreme(rng, top):
 GENERATORS = (laplacian, sparse, uniform, extreme)
 
 
-def check_block(coeffs, band):
-    """Return a failure message, or None."""
+# Blocks of the generated cases
+
+def block_coeffs(beats):
+    coeffs = [0] * (model.SIZE * model.SIZE)
+    for index, word in enumerate(beats):
+        stripe, column = divmod(index, model.SIZE)
+        for offset in range(4):
+            sample = (word >> (16 * offset)) & 0xFFFF
+            magnitude = sample & 0x7FFF
+            coeffs[(4 * stripe + offset) * model.SIZE + column] = -magnitude if sample & 0x8000 else magnitude
+    return coeffs
+
+
+def case_blocks(folder):
+    """(name, coefficients, band) of every block of every NAME.in.hex."""
+    blocks = []
+    for path in sorted(glob.glob(os.path.join(folder, "*.in.hex"))):
+        name = os.path.basename(path)[:-len(".in.hex")]
+        with open(path) as handle:
+            words = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+        for index in range(words[0]):
+            start = 1 + index * 257
+            beats = words[start + 1:start + 257]
+            coeffs = block_coeffs(beats)
+            if model.block_words(coeffs) != beats:
+                raise ValueError(f"{path}: block {index} does not read back")
+            blocks.append((f"{name} block {index}", coeffs, words[start] & 3))
+    return blocks
+
+
+def mq_encode_counted(decisions, byte_outs):
+    """One terminated segment, with the byte-outs of each decision tallied."""
+    encoder = model.MqEncoder()
+    for context, bit in decisions:
+        before = encoder.byte_outs
+        encoder.encode(context, bit)
+        byte_outs[encoder.byte_outs - before] += 1
+    return encoder.flush()
+
+
+def check_block(coeffs, band, byte_outs):
+    """Return a failure message, or None. Byte-outs per decision go into byte_outs."""
     segments = model.code_block(coeffs, band)
     decoded = model.decode_block(segments, band)
     if decoded != coeffs:
@@ -99,7 +142,7 @@ def check_block(coeffs, band):
         if raw:
             rebuilt = model.raw_encode([bit for _, bit in decisions])
         else:
-            rebuilt = model.mq_encode(decisions)
+            rebuilt = mq_encode_counted(decisions, byte_outs)
         if rebuilt != data:
             return f"records do not give the segment of plane {plane} pass {pass_type}"
     return None
@@ -109,6 +152,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--blocks", type=int, default=240)
     parser.add_argument("--seed", type=int, default=20)
+    cases_folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    parser.add_argument("--cases", default=cases_folder)
+    parser.add_argument("--byte-outs", type=int, default=2, help="most byte-outs allowed in one decision")
     arguments = parser.parse_args()
 
     failures = []
@@ -118,21 +164,35 @@ def main():
         failures.append("raw packer cases")
 
     rng = random.Random(arguments.seed)
-    blocks = [([0] * (model.SIZE * model.SIZE), model.LL)]
-    for index in range(arguments.blocks - 1):
-        generator = GENERATORS[index % len(GENERATORS)]
+    blocks = [("block 0", [0] * (model.SIZE * model.SIZE), model.LL)]
+    for index in range(1, arguments.blocks):
+        generator = GENERATORS[(index - 1) % len(GENERATORS)]
         top = rng.randrange(model.PLANES)
-        blocks.append((generator(rng, top), rng.randrange(4)))
+        blocks.append((f"block {index}", generator(rng, top), rng.randrange(4)))
 
-    for index, (coeffs, band) in enumerate(blocks):
-        message = check_block(coeffs, band)
+    cases = case_blocks(arguments.cases)
+    if not cases:
+        failures.append(f"no case in {arguments.cases}")
+    blocks += cases
+
+    # A decision gives at most two byte-outs (ISO/IEC 15444-1, C.2).
+    byte_outs = collections.Counter()
+    for name, coeffs, band in blocks:
+        counts = collections.Counter()
+        message = check_block(coeffs, band, counts)
         if message:
-            failures.append(f"block {index} band {band}: {message}")
+            failures.append(f"{name} band {band}: {message}")
+        most = max(counts, default=0)
+        if most > arguments.byte_outs:
+            failures.append(f"{name} band {band}: {counts[most]} decisions with {most} byte-outs")
+        byte_outs += counts
 
+    decisions = sum(byte_outs.values())
+    print(f"byte-outs per decision: at most {max(byte_outs, default=0)}, {byte_outs[2]} of {decisions} decisions give two")
     for failure in failures:
         print("FAIL", failure)
     verdict = "FAIL" if failures else "PASS"
-    print(f"check_model: {verdict}, {len(blocks)} blocks, {len(failures)} failures")
+    print(f"check_model: {verdict}, {len(blocks)} blocks ({len(cases)} from the cases), {len(failures)} failures")
     return 1 if failures else 0
 
 

@@ -35,6 +35,7 @@ step openjpeg python3 model/check_openjpeg.py
 step unit-pass-engine bash tests/unit/run_pass_engine.sh
 step unit-lane bash tests/unit/run_lane.sh
 step unit-periphery bash tests/unit/periphery_run.sh
+step bench-probes make bench-probes
 
 # Sign-off: lock, design, bench and mutants on the RTL
 step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench,mutants --out "$out/signoff-function"

@@ -1183,14 +1183,19 @@ module crux_ebc_tb;
   localparam int TERMINATION_HOLDS = 12;
   localparam int TERMINATION_HOLD_END = 3400;
 
+  int termination_hold_shift = 0;
+  int termination_holds_reached = 0;
+
   // MRP termination at a plane change under a held port. In lane 2, R4
   // pushes a word of its raw MRP pass of plane 3 while the termination of that
   // pass waits behind it, with the plane 2 records already queued. The
   // offsets drop out_ready so that this word finds the MRP segment queue
-  // full, and the last word of the segment must still carry plane 3.
+  // full, and the last word of the segment must still carry plane 3. The
+  // lane probe counts the holds that reach this state.
   task automatic held_raw_termination(input int offset);
     int lane;
     int first;
+    int seen;
     lane = lanes > 2 ? 2 : lanes - 1;
     first = block_number;
     while (first % lanes != lane) begin
@@ -1200,10 +1205,18 @@ module crux_ebc_tb;
     enqueue("directed", 1, DIRECTED_R4, LAST_NORMAL);
     intake_hold(first, 0);
     intake_stop_at = -1;
-    core_cycles(offset);
+    core_cycles(offset + termination_hold_shift);
+`ifdef CRUX_EBC_PROBES
+    seen = crux_ebc_probe_pkg::held_termination_cycles[lane];
+`endif
     ready_low = 1'b1;
     core_cycles(TERMINATION_HOLD_END - offset);
     ready_low = 1'b0;
+`ifdef CRUX_EBC_PROBES
+    if (crux_ebc_probe_pkg::held_termination_cycles[lane] != seen) begin
+      termination_holds_reached++;
+    end
+`endif
     wait_traffic_done(40000);
   endtask
 
@@ -1232,9 +1245,20 @@ module crux_ebc_tb;
     wait_traffic_done(40000);
 
     intake_gap_pct = 0;
+    void'($value$plusargs("hold_shift=%d", termination_hold_shift));
     for (int i = 0; i < TERMINATION_HOLDS; i++) begin
       held_raw_termination(TERMINATION_HOLD_FIRST + i * TERMINATION_HOLD_STEP);
     end
+`ifdef CRUX_EBC_PROBES
+    if (crux_ebc_probe_pkg::lane_probes == 0) begin
+      $display("held raw termination not observed: the design has no lane to probe");
+    end else begin
+      $display("held raw termination reached in %0d of %0d holds", termination_holds_reached, TERMINATION_HOLDS);
+      if (termination_holds_reached == 0) begin
+        fail("no hold reached the raw MRP termination of plane 3 behind a full segment queue");
+      end
+    end
+`endif
     expect_counters();
   endtask
 
@@ -1938,6 +1962,24 @@ module crux_ebc_tb;
     $display("FIGURE shift_to_ns %0d", longint'(start_ns + SHIFT_CYCLES * SHIFT_PERIOD_NS));
   endtask
 
+`ifdef CRUX_EBC_PROBES
+  // Bound checkers: every engine and every lane, or none in a netlist
+  task automatic check_probes();
+    int checks;
+    int probes;
+    checks = crux_ebc_probe_pkg::byte_out_checks;
+    probes = crux_ebc_probe_pkg::lane_probes;
+    if (checks == 0 && probes == 0) begin
+      $display("bound checks: none, the design has no MQ byte-out stage or lane of its own");
+      return;
+    end
+    if (checks != 3 * lanes || probes != lanes) begin
+      fail($sformatf("bound checks on %0d engines and %0d lanes, expected %0d and %0d", checks, probes, 3 * lanes, lanes));
+    end
+    $display("byte-out check on %0d engines: %0d decisions with two bytes out", checks, crux_ebc_probe_pkg::two_byte_decisions);
+  endtask
+`endif
+
   // Each run is a process of its own, which keeps the generated code of any
   // one process small enough to compile quickly.
   string runs[$] = '{"natural", "dense", "directed", "backpressure", "core_reset", "ring_reset", "ring", "frame_error", "queues", "shift"};
@@ -2048,6 +2090,9 @@ module crux_ebc_tb;
       fail($sformatf("frame %h came back unasked", ring_rx[0]));
     end
     $display("%s: %0d blocks, %0d cycles", test_name, block_number, cycle);
+`ifdef CRUX_EBC_PROBES
+    check_probes();
+`endif
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
       $fatal(1, "bench failed");

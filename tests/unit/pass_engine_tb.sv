@@ -269,7 +269,12 @@ module pass_engine_tb
                decisions, same_context, long_stuffed, two_byte_outs, carry_into_fe);
       $display("coverage: empty records %0d, full records %0d, raw stuffed bytes %0d, markers %0d, empty segments %0d",
                empty_records, full_records, raw_stuffed, markers, empty_segments);
+      $display("coverage: decisions with two bytes out %0d", crux_ebc_probe_pkg::two_byte_decisions);
       failures = errors;
+      if (crux_ebc_probe_pkg::byte_out_checks != 1) begin
+        $display("ERROR: the byte-out check is bound to %0d stages", crux_ebc_probe_pkg::byte_out_checks);
+        failures++;
+      end
       if (decisions == 0 || same_context == 0 || long_stuffed == 0 || carry_into_fe == 0 || empty_records == 0
           || full_records == 0) begin
         $display("ERROR: a hazard of the coder was not reached");

@@ -1,0 +1,61 @@
+#!/bin/sh
+# Every run of the top-level bench on the RTL with the bound checkers of
+# tb/crux_ebc_probes.sv, then two runs that the checkers must fail. The bench
+# itself fails unless a checker is bound to every engine and lane.
+set -u
+
+: "${SIM:?bench_probes: set SIM to the simulator command}"
+cd "$(dirname "$0")/.."
+work=${WORK:-build/probes}
+mkdir -p "$work"
+
+printf '%s\n' rtl/crux_ebc_pkg.sv $(ls rtl/ebc_*.sv) rtl/crux_ebc.sv sim/fakeram_256x64.v \
+  sim/fakeregfile_128x64.v sim/kit_cells.v tb/crux_ebc_probes.sv tb/crux_ebc_tb.sv > "$work/files.f"
+
+bench() {
+  log=$1
+  shift
+  $SIM -f "$work/files.f" --top crux_ebc_tb -D CRUX_EBC_PROBES --cache "$work/cache" --threads 2 \
+    +period_ns=1.176 "$@" > "$log" 2>&1
+}
+
+status=0
+runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+echo "$runs" > "$work/runs.txt"
+while read -r run; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '__')
+  log="$work/$name.log"
+  # shellcheck disable=SC2086
+  bench "$log" $run
+  rc=$?
+  result=FAIL
+  if [ "$rc" -eq 0 ] && grep -q "^BENCH PASS" "$log" && grep -q "^byte-out check on [1-9][0-9]* engines" "$log"; then
+    result=PASS
+    case "$run" in
+      *backpressure*)
+        grep -q "^held raw termination reached in [1-9]" "$log" || result=FAIL
+        ;;
+    esac
+  fi
+  [ "$result" = PASS ] || status=1
+  echo "$run: $result, $(grep -h "^byte-out check\|^held raw termination" "$log" | tr '\n' ' ')"
+done < "$work/runs.txt"
+
+# The checkers must fail where their case is taken away or their limit lowered.
+bench "$work/limit1.log" +test=directed +byte_out_limit=1
+if grep -q "2 bytes out of one decision" "$work/limit1.log" && grep -q "^BENCH FAIL" "$work/limit1.log"; then
+  echo "directed with a limit of one byte-out: fails as it must"
+else
+  echo "directed with a limit of one byte-out: passed, the byte-out check is blind"
+  status=1
+fi
+bench "$work/hold_shift.log" +test=backpressure +seed=1 +hold_shift=2000
+if grep -q "reached in 0 of" "$work/hold_shift.log" && grep -q "^BENCH FAIL" "$work/hold_shift.log"; then
+  echo "backpressure with the holds moved away: fails as it must"
+else
+  echo "backpressure with the holds moved away: passed, the held-case check is blind"
+  status=1
+fi
+
+[ "$status" -eq 0 ] && echo "bench_probes: PASS" || echo "bench_probes: FAIL, logs in $work"
+exit "$status"
