@@ -2,7 +2,7 @@
 // We keep C already shifted left by CT (register low), so the next byte
 // always sits at a fixed position and a decision costs one add, a few
 // fixed-position byte tests and one select among fixed shifts. A decision
-// can shift C by up to 15 bits, and the stage takes up to three byte-outs
+// can shift C by up to 15 bits, and the stage takes up to two byte-outs
 // in one cycle. The last byte stays pending until the next byte-out,
 // because a carry can still reach it. A flush runs SETBITS and two
 // byte-outs in one cycle and drops a final 0xFF.
@@ -51,7 +51,6 @@ module ebc_mq_byte_out (
   logic       second_ff;
   logic [7:0] third;
   logic       third_ff;
-  logic [7:0] fourth;
 
   assign carry = top[27];
   assign pending_ff = pending == 8'hFF;
@@ -90,20 +89,14 @@ module ebc_mq_byte_out (
     end
   end
 
-  // A third byte-out needs CT = 1, a shift of 15 and two stuffed bytes,
-  // so its byte position is fixed.
-  assign fourth = top[12:5];
-
   // number of byte-outs
   logic signed [5:0] reach;
   logic              out_one;
   logic              out_two;
-  logic              out_three;
 
   assign reach = $signed({2'b00, shift}) - $signed({2'b00, count_down});
   assign out_one = flush | (decide & (reach >= 0));
   assign out_two = flush | (decide & (stuff ? (reach >= 7) : (reach >= 8)));
-  assign out_three = decide & stuff & second_ff & (reach >= 14);
 
   // next C and CT
   // CT - n is formed early and the new CT picked among fixed offsets, so
@@ -116,11 +109,7 @@ module ebc_mq_byte_out (
   assign left = count_down - shift;
 
   always_comb begin
-    if (out_three) begin
-      low_next = {1'b0, top[4:0], 22'd0};
-      count_down_next = left + 4'd6;
-      pending_next = fourth;
-    end else if (out_two && stuff && second_ff) begin
+    if (out_two && stuff && second_ff) begin
       low_next = {1'b0, top[12:0], 14'd0};
       count_down_next = left + 4'd14;
       pending_next = third;
@@ -155,7 +144,7 @@ module ebc_mq_byte_out (
   logic [1:0] count_next;
 
   assign emit_first = started & out_one;
-  assign emit_third = out_three | (flush & ~third_ff);
+  assign emit_third = flush & ~third_ff;
   assign count_next = 2'(emit_first) + 2'(out_two) + 2'(emit_third);
 
   always_ff @(posedge clk) begin
