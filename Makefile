@@ -139,16 +139,18 @@ $(FINAL_GDS): $(LAYOUT_DIR)/gds.sum
 # Sign-off of the routed block: functional peak, then the shift variant
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: $(LAYOUT_DIR)/signoff.done
 
 $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
-	@$(call refresh_sum,$(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
-	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),)
+	@$(call refresh_sum,$(SIGNOFF_CONFIG) runs/signoff.csv signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),$(SIGNOFF_FLAGS))
 
 $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
-	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
+	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/12_final.v
 	$(MAKE) reset-xcheck-final
 	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/12_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
@@ -251,19 +253,39 @@ SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.txt
 scan-shift:
 	SIM="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) sh scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 
-# Hand-off views: routed database, GDS, abstract, netlist, parasitics and constraints,
-# with one timing model per corner, each written in a session of its own
+# Hand-off views: the routed database, GDS and netlist as built, the abstract, parasitics,
+# sign-off constraints, one timing model per mode and corner, each from a session of its
+# own with that corner's libraries, and the scan description traced from the netlist
 HANDOFF_DIR := build/handoff
-.PHONY: handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+handoff_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(MACRO_LIBS)
+handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_STEP=$(1) $(3) $(LAYOUT_RUN) flow/handoff.tcl
+
+define handoff_model
+$(call timed,handoff,model_$(1)_$(2),$(call handoff_run,model,$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2)),$(HANDOFF_WORK)/model_$(1)_$(2).log)
+
+endef
+
+.PHONY: handoff check-views
 handoff: $(FINAL_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	@for corner in slow typical fast; do \
-	  echo "handoff: $$corner"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(FUNC_SDC) $(LAYOUT_RUN) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
-	done
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
+	cp $(LAYOUT_DIR)/12_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(LAYOUT_DIR)/12_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(LAYOUT_DIR)/12_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	$(call timed,handoff,views,$(call handoff_run,views,SS),$(HANDOFF_WORK)/views.log)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
+	python3 scripts/scan_description.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --lef $(CELL_LEFS) \
+	  --shift-sdc $(SHIFT_SDC) --output $(HANDOFF_DIR)/$(DESIGN)_scan.json
 	@ls $(HANDOFF_DIR)
+
+# The views held to each other: the abstract against the DEF and the port table, and each
+# timing model against OpenSTA on the netlist and parasitics of its corner
+check-views:
+	python3 scripts/check_views.py --dir $(HANDOFF_DIR) --design $(DESIGN) --ports doc/interface.rst \
+	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) $(call handoff_libs,$(corner)))
 
 # Targets that sign-off does not measure: SLVT share and starting utilization on the CI
 # placement, and with REPORTS the static drop of each workload's sign-off run
