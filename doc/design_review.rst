@@ -121,10 +121,12 @@ covers it. Rows D1 and D2 come from a second reading of the plan.
      - The loop is real and is listed as the third one-cycle loop. The third
        byte-out of the case cannot happen: the byte after 0xFF is at most
        0x8F, so the second byte-out is a plain one and CT is 8 after it. A
-       decision gives at most two byte-outs, and the coder is built for that
-       bound or more.
+       decision gives at most two byte-outs, and the byte-out stage is built
+       for two. The path for a third was removed from the RTL.
      - Directed block 4: an LPS at Qe = 0x0001 coded with CT at 1 right after
-       0xFF (plane 12 MRP). Placed timing of the engine.
+       0xFF (plane 12 MRP). The bound checker of the probe build fails any
+       decision with more than two byte-outs, and the model's check counts
+       them over every case. Timing of the loop after routing.
    * - D1
      - Lane 0 ends block 0 while ``out_ready`` is low, starts block 4, and
        block 4's first CUP beat leaves before block 0's last SPP beat. Both
