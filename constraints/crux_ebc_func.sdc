@@ -70,10 +70,11 @@ set_output_delay {*}$core -max 590 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # Resets
-# Both resets are asynchronous at the port and enter two-flop synchronizers. The path
-# to the first stage is bounded by one core period, and hold does not apply.
+# Both resets are asynchronous at the port and enter two-flop synchronizers.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+# The path to the first synchronizer stage is bounded by one core period, and hold
+# does not apply.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -49,19 +49,20 @@ for {set chain 0} {$chain < 32} {incr chain} {
 
 # Functional ports
 # The tester holds them while it shifts. They keep their functional budgets against the
-# clock of the group that owns their registers (intake 2, codestream 1, ring 0), and the
-# feedthrough against group 0, so that no path from or to a port goes untimed.
+# clock of the group that owns their registers, so that no path from or to a port goes
+# untimed: intake and codestream in group 3, ring in group 0, and the feedthrough bits
+# in groups 2, 1 and 3 from bit 0 on (67, 67 and 131 bits).
 set intake_ports [get_ports {in_valid in_last in_band[*] in_data[*]}]
-set_input_delay {*}$shift(2) -max 470 $intake_ports
-set_input_delay {*}$shift(2) -min 0 $intake_ports
-set_output_delay {*}$shift(2) -max 470 [get_ports in_ready]
-set_output_delay {*}$shift(2) -min 0 [get_ports in_ready]
+set_input_delay {*}$shift(3) -max 470 $intake_ports
+set_input_delay {*}$shift(3) -min 0 $intake_ports
+set_output_delay {*}$shift(3) -max 470 [get_ports in_ready]
+set_output_delay {*}$shift(3) -min 0 [get_ports in_ready]
 
 set codestream_outputs [get_ports {out_valid out_last out_data[*] out_lane[*] out_plane[*] out_pass[*] out_length[*]}]
-set_input_delay {*}$shift(1) -max 590 [get_ports out_ready]
-set_input_delay {*}$shift(1) -min 0 [get_ports out_ready]
-set_output_delay {*}$shift(1) -max 590 $codestream_outputs
-set_output_delay {*}$shift(1) -min 0 $codestream_outputs
+set_input_delay {*}$shift(3) -max 590 [get_ports out_ready]
+set_input_delay {*}$shift(3) -min 0 [get_ports out_ready]
+set_output_delay {*}$shift(3) -max 590 $codestream_outputs
+set_output_delay {*}$shift(3) -min 0 $codestream_outputs
 
 set ring_inputs [get_ports {ring_in_valid ring_in_sof ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_sof ring_out_data[*]}]
@@ -70,15 +71,20 @@ set_input_delay {*}$shift(0) -min 0 $ring_inputs
 set_output_delay {*}$shift(0) -max 4000 $ring_outputs
 set_output_delay {*}$shift(0) -min 0 $ring_outputs
 
-set_input_delay {*}$shift(0) -max 530 [get_ports {ft_in[*]}]
-set_input_delay {*}$shift(0) -min 0 [get_ports {ft_in[*]}]
-set_output_delay {*}$shift(0) -max 530 [get_ports {ft_out[*]}]
-set_output_delay {*}$shift(0) -min 0 [get_ports {ft_out[*]}]
+foreach {group first last} {2 0 66 1 67 133 3 134 264} {
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    set_input_delay {*}$shift($group) -max 530 [get_ports "ft_in\[$bit\]"]
+    set_input_delay {*}$shift($group) -min 0 [get_ports "ft_in\[$bit\]"]
+    set_output_delay {*}$shift($group) -max 530 [get_ports "ft_out\[$bit\]"]
+    set_output_delay {*}$shift($group) -min 0 [get_ports "ft_out\[$bit\]"]
+  }
+}
 
 # Resets
-# Both resets are asynchronous at the port and enter two-flop synchronizers. The path
-# to the first stage is bounded by one core period, and hold does not apply.
+# Both resets are asynchronous at the port and enter two-flop synchronizers.
 set_input_delay 0 -clock scan_clk0 [get_ports rst_n]
 set_input_delay 0 -clock scan_clk0 [get_ports ring_rst_n]
+# The path to the first synchronizer stage is bounded by one core period, and hold
+# does not apply.
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

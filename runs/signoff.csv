@@ -6,20 +6,20 @@ crux_ebc-func,bench_lanes,3
 crux_ebc-func,bench_samples_per_kcycle,650
 crux_ebc-func,bench_shift_from_ns,325
 crux_ebc-func,bench_shift_to_ns,2325
-crux_ebc-func,cell_area_um2,9232.77
-crux_ebc-func,core_area_um2,24775
-crux_ebc-func,die_area_um2,25478.5
-crux_ebc-func,excepted_endpoints,460
+crux_ebc-func,cell_area_um2,9279.47
+crux_ebc-func,core_area_um2,24687.6
+crux_ebc-func,die_area_um2,25389.6
+crux_ebc-func,excepted_endpoints,484
 crux_ebc-func,exceptions,12
-crux_ebc-func,hold_slack_ns,0.000646
+crux_ebc-func,hold_slack_ns,0.016441
 crux_ebc-func,lane_samples_per_kcycle,216.667
 crux_ebc-func,max_delays_ns,1.176
 crux_ebc-func,period_ns,1.176
-crux_ebc-func,power_mw,60.8518
-crux_ebc-func,setup_slack_ns,0.073316
-crux_ebc-func,synth_cells,56784
+crux_ebc-func,power_mw,61.085
+crux_ebc-func,setup_slack_ns,0.078622
+crux_ebc-func,synth_cells,56028
 crux_ebc-func,timed_endpoints,46892
-crux_ebc-func,wire_length_um,356604
+crux_ebc-func,wire_length_um,357009
 crux_ebc-shift,bench_block_cycles,5025
 crux_ebc-shift,bench_busy_from_ns,1217
 crux_ebc-shift,bench_busy_to_ns,18305
@@ -27,17 +27,17 @@ crux_ebc-shift,bench_lanes,3
 crux_ebc-shift,bench_samples_per_kcycle,650
 crux_ebc-shift,bench_shift_from_ns,325
 crux_ebc-shift,bench_shift_to_ns,2325
-crux_ebc-shift,cell_area_um2,9232.77
-crux_ebc-shift,core_area_um2,24775
-crux_ebc-shift,die_area_um2,25478.5
-crux_ebc-shift,excepted_endpoints,460
+crux_ebc-shift,cell_area_um2,9279.47
+crux_ebc-shift,core_area_um2,24687.6
+crux_ebc-shift,die_area_um2,25389.6
+crux_ebc-shift,excepted_endpoints,484
 crux_ebc-shift,exceptions,12
-crux_ebc-shift,hold_slack_ns,0.000646
+crux_ebc-shift,hold_slack_ns,0.016441
 crux_ebc-shift,lane_samples_per_kcycle,216.667
 crux_ebc-shift,max_delays_ns,1.176
 crux_ebc-shift,period_ns,1.176
-crux_ebc-shift,power_mw,35.7413
-crux_ebc-shift,setup_slack_ns,0.073316
-crux_ebc-shift,synth_cells,56784
+crux_ebc-shift,power_mw,35.897
+crux_ebc-shift,setup_slack_ns,0.078622
+crux_ebc-shift,synth_cells,56028
 crux_ebc-shift,timed_endpoints,46892
-crux_ebc-shift,wire_length_um,356604
+crux_ebc-shift,wire_length_um,357009
