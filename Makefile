@@ -166,6 +166,20 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
 	  > $(LAYOUT_DIR)/clock_report.log 2>&1 || (tail -20 $(LAYOUT_DIR)/clock_report.log; exit 1)
 	@grep "^clock report" $(LAYOUT_DIR)/clock_report.log
 
+# Picture of the routed block for the documents, and the static drop maps of the last
+# sign-off run of each variant
+.PHONY: layout-image ir-maps
+layout-image:
+	IMAGE_DEF=$(LAYOUT_DIR)/12_final.def IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/flow_layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1)
+
+ir-maps:
+	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(LAYOUT_DIR)/12_final.def); \
+	for variant in func shift; do for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py build/signoff/$(DESIGN)-$$variant/ir/$$rail.voltage.csv --rail $$rail --die $$die \
+	    --scale-mv 16.8 --out doc/ir_$${variant}_$$rail.png || exit 1; \
+	done; done
+
 # Worst setup and hold of the port paths by port group, in each sign-off mode at SS and FF,
 # on the final database unless PORT_DB names another stage
 PORT_DB ?= $(LAYOUT_DIR)/12_final.odb

@@ -174,7 +174,7 @@ def main():
             "top": max((int(l[1:]) for l, run in length.items() if run > 0), default=0),
             "length": total, "reach": nearest[0], "cell": nearest[2], "cell_x": nearest[3],
             "fanout": len(cells), "margin_run": margin_run,
-            "repeater": nearest[2].startswith("BUF") and len(cells) == 1,
+            "port_buffer": nearest[2].startswith("BUF") and len(cells) == 1,
         })
 
     if args.detail:
@@ -185,7 +185,7 @@ def main():
                   f"{row['cell']} {row['fanout']} {row['margin_run']:.1f}")
 
     print("side  place      pins  top_layer(M4/M5/M6/M7)  mean_length_um  mean_reach_um  mean_detour  "
-          "max_detour  buffered  margin_runs")
+          "max_detour  port_buffer  margin_runs")
     for side in ("west", "east"):
         for behind in (True, False):
             group = [r for r in rows if r["side"] == side and r["behind"] == behind]
@@ -194,13 +194,14 @@ def main():
             tops = defaultdict(int)
             for r in group:
                 tops[r["top"]] += 1
-            detours = [r["length"] / max(r["reach"], 0.1) for r in group]
+            # detour only where the pin drives or is driven by one cell
+            detours = [r["length"] / max(r["reach"], 0.1) for r in group if r["fanout"] == 1] or [0.0]
             print(f"{side:5s} {'behind' if behind else 'open':8s} {len(group):6d}  "
                   f"{tops[4]:4d}/{tops[5]:3d}/{tops[6]:3d}/{tops[7]:3d}          "
                   f"{sum(r['length'] for r in group) / len(group):14.1f}  "
                   f"{sum(r['reach'] for r in group) / len(group):13.1f}  "
                   f"{sum(detours) / len(detours):11.2f}  {max(detours):10.2f}  "
-                  f"{sum(r['repeater'] for r in group):8d}  {sum(r['margin_run'] > 2.0 for r in group):11d}")
+                  f"{sum(r['port_buffer'] for r in group):11d}  {sum(r['margin_run'] > 2.0 for r in group):11d}")
 
 
 if __name__ == "__main__":
