@@ -136,6 +136,9 @@ $(FINAL_GDS): $(LAYOUT_DIR)/gds.sum
 	$(call timed,layout,gds,$(KLAYOUT) -zz -rd def_file=$(LAYOUT_DIR)/12_final.def -rd gds_file=$@ \
 	  -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/stream_gds.py,$(LAYOUT_DIR)/gds.log)
 
+# The clock report is made before sign-off (see clock-report below)
+CLOCK_REPORT := $(LAYOUT_DIR)/clock_report.txt
+
 # Sign-off of the routed block: functional peak, then the shift variant
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
@@ -158,7 +161,6 @@ $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
 	@touch $@
 
 # Clock insertion delay and skew by group and mode on the last routed database
-CLOCK_REPORT := $(LAYOUT_DIR)/clock_report.txt
 clock-report: $(CLOCK_REPORT)
 
 $(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
