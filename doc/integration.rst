@@ -2,8 +2,161 @@ Integration notes
 =================
 
 Crux-EBC is handed over as one hard block, ``crux_ebc``, with three lanes. The
-SoC carries four copies, one for each 2160p30 4:2:0 channel. This page lists
-what chip integration needs beyond the interface document.
+SoC carries four copies, one for each 2160p30 4:2:0 channel. This page gives
+what chip integration and test need beyond the interface document. Figures
+come from run 8 (``runs/08_release.rst``), the release run of ``make signoff``
+from a clean checkout.
+
+Outline and pins
+----------------
+
+The die is 200.502 x 126.630 um (25,390 um2) with the core 1.08 um inside it.
+Signal pins are 0.084 um long on the die edge. West and east pins are on M4 and
+lie on the open span of their edge between the macro rows, top to bottom in the
+order of the interface document's port table, bus bits from 0. The
+feedthrough pins are on M5, bit 0 westmost, and ``ft_in[b]`` and ``ft_out[b]``
+share the same x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_last``, ``in_band[1:0]``,
+       ``in_data[63:0]``, ``in_ready``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_valid``, ``ring_in_sof``, ``ring_in_data[15:0]``,
+       ``ring_out_valid``, ``ring_out_sof``, ``ring_out_data[15:0]``,
+       ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``,
+       ``scan_in[31:0]``
+     - M4
+     - y 81.516 down to 46.476
+     - 0.240
+   * - east
+     - ``out_valid``, ``out_last``, ``out_data[63:0]``, ``out_lane[1:0]``,
+       ``out_plane[3:0]``, ``out_pass[1:0]``, ``out_length[15:0]``,
+       ``out_ready``, ``scan_out[31:0]``
+     - M4
+     - y 81.516 down to 5.388
+     - 0.624
+   * - north
+     - ``ft_in[264:0]``
+     - M5
+     - x 68.508 to 131.868
+     - 0.240
+   * - south
+     - ``ft_out[264:0]``
+     - M5
+     - x 68.508 to 131.868
+     - 0.240
+
+The ingest block should sit to the north and the wavelet engine to the south,
+the quantizer and the register ring to the west, and the packetizer to the
+east. The exact pin positions are in the abstract (``crux_ebc.lef``).
+
+Clocks and timing models
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Insertion, SS / FF (ps)
+   * - ``clk``
+     - the SoC's core clock
+     - 1.176 ns (850 MHz)
+     - ``func``
+     - 264 / 159
+   * - ``ring_clk``
+     - the register ring
+     - 10 ns (100 MHz)
+     - ``func``
+     - 102 / 61
+   * - ``scan_clk0`` to ``scan_clk3``
+     - the tester
+     - 5 ns (200 MHz), rising 1.25 ns apart
+     - ``shift``
+     - 233 to 256 / 139 to 154
+
+``clk`` and ``ring_clk`` have no phase relation. In functional mode
+(``test_mode`` and ``scan_en`` at 0) use ``crux_ebc_func_SS.lib``,
+``_TT.lib`` and ``_FF.lib``. In shift (both at 1) use ``crux_ebc_shift_*.lib``.
+The models take the clock tree's insertion into their arcs, so the parent
+times its own registers against the block's pins without further latency.
+Capture with the scan clocks is not a mode of this block.
+
+The block's port budgets count from the mean arrival of its clock at the port
+registers, which sit within 24 ps of that mean at SS. The neighbours get the
+rest of each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Inside the block (ps)
+     - Hold inside the block
+   * - intake (``in_*``)
+     - ``clk``
+     - 470
+     - at least 0 from the neighbour
+   * - codestream (``out_*``)
+     - ``clk``
+     - 590
+     - at least 0 from the neighbour
+   * - feedthrough (``ft_in``, ``ft_out``)
+     - ``clk``
+     - 530 on each side
+     - at least 0 from the neighbour
+   * - ring (``ring_*``)
+     - ``ring_clk``
+     - 4,000
+     - at least 0 from the neighbour
+   * - scan data (``scan_in``, ``scan_out``)
+     - the group's scan clock in shift, ``clk`` in functional mode
+     - 2,000 in shift, 470 and 590 in functional mode
+     - at least 0 from the neighbour
+
+The block was signed off with every input driven by a BUFx4 and every output
+loaded with 3 fF. A model cannot carry the block's own exceptions: see Views.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port, and each is
+synchronized into its own clock. A reset must stay low for at least two cycles
+of its own clock. They may be asserted and released in any order, and each can
+be used alone:
+
+- ``rst_n`` alone drops every block in flight. ``in_ready`` and ``out_valid``
+  are 0 from the fourth ``clk`` edge after its fall, and ``in_ready`` stays 0
+  up to the fourth (or fifth) edge after its rise. The ring keeps working and
+  refuses core-register frames while it sees the core in reset.
+- ``ring_rst_n`` alone clears the ring node. ``ring_out_*`` are 0 from the
+  third ``ring_clk`` edge after its fall, and beats are taken again from the
+  third edge after its rise. Coding goes on.
+
+At power-up, hold both low for two cycles of ``ring_clk`` with both clocks
+running. The interface document gives the exact cycles and the fate of a ring
+access that a reset cuts off.
+
+Feedthrough
+-----------
+
+The 265-bit video bus from the ingest block to the wavelet engine crosses the
+block in two register stages on ``clk``: ``ft_out`` is ``ft_in`` of two cycles
+before, in every mode and during reset, since the stages have no reset. The
+first stage takes ``ft_in`` with 530 ps inside the block and the second drives
+``ft_out`` with 530 ps inside the block, so each neighbour has 646 ps less
+its own clock skew to the block. In shift the feedthrough flops are in scan
+groups 2, 1 and 3 (bits 0 to 66, 67 to 133 and 134 to 264) and shift with
+their group.
 
 Views
 -----
@@ -80,21 +233,6 @@ OpenSTA reads a copy of the kit's clock gate views without the arc condition
 that stops a gate held open by ``scan_en`` from passing the rising edge, so that
 the registers behind such gates are timed in shift mode as the models time them.
 
-Clocks and resets
------------------
-
-``clk`` runs at 850 MHz and ``ring_clk`` at 100 MHz, with no phase relation.
-Both resets are active low and may be asserted and released at any time, but
-must stay low for at least two cycles of their own clock. Each can be used
-alone; the interface document gives what a reset of one domain does to the
-other. The SoC must not rely on ``ft_out`` during reset being anything other
-than ``ft_in`` of two cycles before, because the feedthrough has no reset.
-
-The block's port budgets count from the mean arrival of its clock at the port
-registers: 470 ps on the intake, 590 ps on the codestream, 530 ps on the
-feedthrough and 4 ns on the ring. The neighbours' budgets must be met against
-the insertion delay that the timing views give.
-
 Scan
 ----
 
@@ -124,22 +262,60 @@ them. ``make handoff`` stops if a chain is broken, leaves on another chain's
 scan flop lies in no chain. Capture is not a sign-off mode of this block, and
 the SoC's test program must time it.
 
-Power
------
+Power and static drop
+---------------------
 
 The block is flat and draws its supply straight from the bumps above it, on a
-50 um checkerboard of VDD and VSS landing on M9. The static drop limit of 3%
-per rail at 1.25 times the workload power is the block's whole share: the
-drops of the levels add, so a package or a parent grid between the bumps and
-the block must take its own share from the SoC budget, not from this one. The
-SRAM power in the drop analysis (2.0 mW for each 256x64 SRAM and 1.5 mW for
-each 128x64 file) is an estimate.
+50 um checkerboard of VDD and VSS landing on the M9 straps: 7 VDD and 8 VSS
+bumps fall on the block. The static drop limit of 3% per rail at 1.25 times the
+workload power is the block's whole share of the SoC budget. The drops of the
+levels add, so a package or a parent grid between the bumps and the block must
+take its own share from the SoC budget, not from this one. Sign-off judges 2.4%
+at the workload's own power, which is the same limit.
 
-Floorplan
----------
+.. list-table::
+   :header-rows: 1
 
-The video feedthrough enters on the north edge and leaves on the south edge at
-the same x for each bit, in the centre band of the block. The ingest block
-must sit to the north and the wavelet engine to the south. The intake, ring
-and scan inputs are on the west edge, and the codestream and scan outputs on
-the east edge.
+   * - Workload (run 8)
+     - Power (mW): total, SRAMs, cells
+     - VDD drop, worst place
+     - VSS drop, worst place
+   * - functional peak, 850 MHz, bench run ``dense``
+     - 61.1, 45.2, 15.9
+     - 1.23% (8.6 mV), lane 0 SRAM of bank 0
+     - 1.47% (10.3 mV), lane 2 plane file
+   * - scan shift, 200 MHz, random fill
+     - 35.9, 24.1, 11.8
+     - 0.74% (5.2 mV), lane 0 SRAM of bank 0
+     - 0.73% (5.1 mV), lane 2 plane file
+
+The SRAM power is an estimate on both counts: each SRAM's own Liberty view
+(28.7 mW for the nine in the functional peak, 7.6 mW in shift) and the specification's 2.0 mW
+for each 256x64 SRAM and 1.5 mW for each 128x64 file (16.5 mW), added on top.
+The SRAMs also have typical views only, so every drop figure rests on these
+estimates. The maps show the worst drop in each 1 um square of the die, with
+full scale at the 2.4% bar (16.8 mV). The macros are black.
+
+.. list-table::
+
+   * - .. image:: ir_func_VDD.png
+     - .. image:: ir_func_VSS.png
+   * - functional peak, VDD (run 8)
+     - functional peak, VSS (run 8)
+   * - .. image:: ir_shift_VDD.png
+     - .. image:: ir_shift_VSS.png
+   * - scan shift, VDD (run 8)
+     - scan shift, VSS (run 8)
+
+What the block assumes of its neighbours
+----------------------------------------
+
+- Each input is driven by a cell no weaker than BUFx4 and each output sees at
+  most 3 fF outside the block, within the budgets above.
+- ``clk``, ``ring_clk`` and the scan clocks arrive at the block's pins as the
+  models' arcs assume, with the parent balancing its registers to the pins.
+- The quantizer and the packetizer keep the valid/ready rules of the
+  interface document, and the register ring sends one frame at a time.
+- In functional mode the tester pins are held: ``test_mode`` and ``scan_en``
+  at 0, the scan clocks still. In shift the functional inputs are held.
+- The SoC supplies the bumps above the block directly, as in Power.

@@ -379,11 +379,11 @@ synthesis, with four lanes, gave 63,317 cells, so the block has three lanes.
 
    * - Unit
      - Cells, four lanes (first synthesis)
-     - Cells, three lanes
+     - Cells, three lanes (release)
      - Flops, three lanes
    * - lane (each)
      - 14,887
-     - 17,518 to 17,680
+     - 17,434 to 17,522
      - 3,358
    * - feedthrough
      - 1,060
@@ -395,11 +395,11 @@ synthesis, with four lanes, gave 63,317 cells, so the block has three lanes.
      - 186
    * - intake
      - 569
-     - 537
+     - 554
      - 200
    * - core registers
      - 554
-     - 557
+     - 553
      - 139
    * - ring node
      - 481
@@ -411,12 +411,14 @@ synthesis, with four lanes, gave 63,317 cells, so the block has three lanes.
      - 8
    * - total
      - 63,317
-     - 56,441
+     - 56,028
      - 11,271
 
 The lanes grew between the two syntheses because the pass engine gained its
-state read stage. The three-lane count is from the synthesis of the flow's
-``make synth`` with registers kept, and SLVT cells are 2.5% of it.
+state read stage. The three-lane count is from the synthesis of the release
+run (``runs/08_release.rst``) with registers kept, and SLVT cells are 2.6% of
+it. The final netlist holds 63,560 cells after the clock tree, the repairs
+and the hold ECO, fillers and taps aside.
 
 Clocks and resets
 -----------------
@@ -493,9 +495,9 @@ Floorplan
 
 The outline is a rectangle with width to height of 1.6:1 sized for 52%
 starting utilization, counted as the standard-cell area of the synthesized
-netlist plus the macro area, over the core area. With 7,801 um2 of cells and
-5,056 um2 of macros the core is 198.7 x 124.5 um (24,728 um2) and the die
-200.8 x 126.6 um.
+netlist plus the macro area, over the core area. In the release run, 7,779
+um2 of cells and 5,056 um2 of macros give a core of 198.342 x 124.470 um
+(24,688 um2) and a die of 200.502 x 126.630 um (25,390 um2).
 
 Each lane owns one quadrant: lane 0 north-west, lane 1 north-east and lane 2
 south-west. Its two SRAMs and its plane-state file sit flush with the north
