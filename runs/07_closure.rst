@@ -67,9 +67,8 @@ rose from 0.8 ps (shift at FF) to 16.7 ps, with setup unchanged at 68.6 ps on
 the flow's extraction.
 
 Port hold by port group, worst port of each group, on the flow's extraction
-(``make port-timing``), in ps. Before is the layout of run 5's flow and RTL
-rebuilt at the start of this session, after is the final layout of commit
-8115fa2 under its constraints. The shift figures before that commit timed the
+(``make port-timing``), in ps. Before is the layout of commit 03cc620 (run 5's RTL and flow, built
+again), after is the final layout of commit 8115fa2 under its constraints. The shift figures before that commit timed the
 intake, codestream and feedthrough ports across groups, hence their size.
 
 .. list-table::
