@@ -333,8 +333,8 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - core
      - 0
      - bit 0 ``hold``: 1 holds ``in_ready`` at 0. Bit 1 ``clear``: writing 1
-       clears ``STATUS.frame_error`` and the three counters, and reads 0.
-       The same write sets ``hold`` from bit 0.
+       clears ``STATUS.frame_error`` and the counters, and reads 0. The same
+       write sets ``hold`` from bit 0.
    * - 0x11
      - ``STATUS``
      - R
@@ -367,6 +367,13 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - core
      - 0
      - free for software
+   * - 0x16
+     - ``BYTES_OUT``
+     - R
+     - core
+     - 0
+     - added in release 1.1: sum of the lengths of the segments whose last
+       word has left their lane, modulo 2^32
 
 A read of a core register returns its value in the core cycle in which the
 request reaches the core. A write takes effect in that cycle.
@@ -381,9 +388,27 @@ ahead of the codestream port by the two beats of the output queue, so once
 the port has been idle for four ``clk`` cycles, ``BLOCKS_OUT`` equals the
 number of blocks whose last beat has left the port.
 
+``BYTES_OUT`` counts a segment where ``BLOCKS_OUT`` counts its block, when its
+last word leaves its lane for the output queue, and adds the length that the
+segment's last beat carries on ``out_length``. The zero-length beat of an
+all-zero block or an empty pass adds 0. A segment is in ``BYTES_OUT`` after
+the second ``clk`` edge that follows the edge at which its last word leaves
+the lane, the same edge at which ``BLOCKS_OUT`` takes a block whose last
+segment it is. A read therefore returns every segment whose last word left
+its lane at least K = 3 ``clk`` cycles before the cycle in which the request
+reaches the core, and the two counters always agree about every block. Once
+the output queue is empty, ``BYTES_OUT`` equals the sum of ``out_length`` over
+the last beats taken at the port. Rate control reads it once a frame. At the
+port's peak of one 8-byte beat per cycle it wraps after about 0.63 s, so such
+software sees at most one wrap between two reads.
+
 An event that reaches a counter in the cycle of a ``CONTROL.clear`` write is
 not counted, and a frame error that reaches the flag in that cycle leaves
-``frame_error`` at 0.
+``frame_error`` at 0. For ``BYTES_OUT``, take the clearing write in cycle w
+and a segment whose last word leaves its lane at the edge that ends cycle
+t. A segment with t = w - 2 reaches the counter in cycle w and is lost. One
+with t = w - 1 or t = w is counted after the clear. Earlier ones were counted
+before it and are cleared with the rest.
 
 Resets
 ------
@@ -403,7 +428,8 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
   synchronizer resolves late).
 - Every block that was taken, coded or sent is dropped. After reset the
   next block goes to lane 0 and the first beat that leaves is its first beat.
-- Core registers return to their reset values.
+- Core registers return to their reset values, so ``BYTES_OUT`` reads 0 and
+  counts only segments that leave a lane after the reset.
 - The ring keeps working, and ``ID`` and ``RING_STATUS`` answer as usual.
   While the node sees the core in reset (``RING_STATUS`` bit 0 at 1), it
   answers every core-register frame with done and error, leaves its data
@@ -428,7 +454,8 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
 - The node ignores beats sampled at the first ``ring_clk`` edge after
   ``ring_rst_n`` rises and takes every beat from the third edge on. A beat at
   the second edge is taken, unless the synchronizer resolves late.
-- Coding goes on and core registers keep their values. A core-register write
+- Coding goes on and core registers keep their values. ``BYTES_OUT`` goes on
+  counting. A core-register write
   whose request reached the core before the ring reset did is performed
   once. Any other cut-off write is never performed. Its frame is dropped in
   both cases, so software reads the register back to find out.
