@@ -58,7 +58,24 @@ def read_lef_cells(paths):
     return cells
 
 
-def utilization(def_file, lef_files):
+def netlist_cell_area(netlist, cells):
+    area = 0.0
+    count = 0
+    for master in re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", read_text(netlist), re.M):
+        if master == "module":
+            continue
+        if master not in cells or cells[master]["size"] is None:
+            raise Unreadable(f"{netlist}: no LEF size for {master}")
+        if cells[master]["class"].startswith("CORE") and not master.startswith(PHYSICAL_ONLY):
+            width, height = cells[master]["size"]
+            area += width * height
+            count += 1
+    if not count:
+        raise Unreadable(f"no standard cell instances in {netlist}")
+    return area
+
+
+def utilization(def_file, lef_files, synth_netlist=None):
     cells = read_lef_cells(lef_files)
     text = read_text(def_file)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -98,6 +115,10 @@ def utilization(def_file, lef_files):
             boxes.append((x, y, x + round(span_x * units), y + round(span_y * units)))
         elif not master.startswith(PHYSICAL_ONLY) and cells[master]["class"].startswith("CORE"):
             cell_area += width * height
+    # An ECO level has no floorplan of its own: its cells come from the patched synthesis,
+    # placed on release 1.0's core with release 1.0's macros.
+    if synth_netlist:
+        cell_area = netlist_cell_area(synth_netlist, cells)
     core_width = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) / units
     core_height = (max(box[3] for box in boxes) - min(box[1] for box in boxes)) / units
     return (cell_area + macro_area) / (core_width * core_height), cell_area, macro_area, core_width, core_height
@@ -135,6 +156,8 @@ def main():
     parser.add_argument("--netlist", default="build/layout/12_final.v", help="netlist for the SLVT share")
     parser.add_argument("--def", dest="def_file", default="build/layout/1_floorplan.def",
                         help="floorplan DEF for the starting utilization")
+    parser.add_argument("--synth-netlist", help="synthesized netlist whose cells replace those of the DEF, "
+                        "for a level without a floorplan of its own")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--report", action="append", default=[],
                         help="sign-off report.json of a workload, for the static IR drop; may be repeated")
@@ -154,11 +177,12 @@ def main():
         judge("slvt_share", False, str(error))
 
     try:
-        used, cell_area, macro_area, width, height = utilization(args.def_file, args.lef)
+        used, cell_area, macro_area, width, height = utilization(args.def_file, args.lef, args.synth_netlist)
+        source = f"cells of {args.synth_netlist} on {args.def_file}" if args.synth_netlist else args.def_file
         judge("starting_utilization", abs(used - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
               f"{100 * used:.1f}% ({100 * STARTING_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points), "
               f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 in a core of {width:.2f} x {height:.2f} um, "
-              f"{args.def_file}")
+              f"{source}")
     except Unreadable as error:
         judge("starting_utilization", False, str(error))
 

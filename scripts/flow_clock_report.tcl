@@ -74,6 +74,40 @@ foreach pin [lsort -unique $clock_pins] {
   }
 }
 
+# New flops
+# REPORT_NEW_FLOPS lists instance patterns of flops that an ECO added. Each pattern must
+# match at least one clk register, so that a renamed flop cannot drop out of the report.
+proc group_of_flop {name} {
+  expr {[dict exists $::group_of $name] ? [dict get $::group_of $name] : "-"}
+}
+
+set new_patterns {}
+set new_flops {}
+if {[info exists ::env(REPORT_NEW_FLOPS)]} {
+  set new_patterns $::env(REPORT_NEW_FLOPS)
+}
+foreach pattern $new_patterns {
+  set names [lsearch -all -inline -glob [dict keys [dict get $arrival slow clk]] $pattern]
+  if {![llength $names]} {
+    error "clock report: $pattern matches no clk register clock pin"
+  }
+  foreach name $names {
+    if {![dict exists $group_of $name]} {
+      error "clock report: $name of $pattern is in no scan chain"
+    }
+    dict set new_flops $name $pattern
+  }
+}
+set old_flops {}
+dict for {name time} [dict get $arrival slow clk] {
+  if {![dict exists $new_flops $name]} { dict incr old_flops [group_of_flop $name] }
+}
+dict for {name pattern} $new_flops {
+  if {![dict exists $old_flops [group_of_flop $name]]} {
+    error "clock report: $pattern is in group [group_of_flop $name], which has no other clk register"
+  }
+}
+
 proc spread {times} {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
@@ -157,5 +191,33 @@ foreach corner {slow fast} {
     say [format "%-7s %s  %.1f  %.1f  %+.1f" $corner $pin $time $mean $offset]
   }
   puts [format "clock report: macros at %s within %.1f ps of their lane's registers" $corner $worst]
+}
+
+# New flops against the other clk registers of their group
+if {[llength $new_patterns]} {
+  say ""
+  say "corner  new_flops                 group  flops  min_ps  mean_ps  max_ps  group_registers  group_mean_ps  group_min_ps  group_max_ps  worst_offset_ps"
+  foreach corner {slow fast} {
+    set others {}
+    dict for {name time} [dict get $arrival $corner clk] {
+      if {![dict exists $new_flops $name]} { dict lappend others [group_of_flop $name] $time }
+    }
+    set worst 0.0
+    foreach pattern $new_patterns {
+      set by_group {}
+      dict for {name matched} $new_flops {
+        if {$matched eq $pattern} { dict lappend by_group [group_of_flop $name] [dict get $arrival $corner clk $name] }
+      }
+      dict for {group times} $by_group {
+        lassign [spread $times] mean low high
+        lassign [spread [dict get $others $group]] group_mean group_low group_high
+        set offset [expr {max($high - $group_mean, $group_mean - $low)}]
+        set worst [expr {max($worst, $offset)}]
+        say [format "%-7s %-25s %-6s %5d  %6.1f  %7.1f  %6.1f  %15d  %13.1f  %12.1f  %12.1f  %15.1f" $corner $pattern $group \
+          [llength $times] $low $mean $high [llength [dict get $others $group]] $group_mean $group_low $group_high $offset]
+      }
+    }
+    puts [format "clock report: new flops at %s within %.1f ps of their group's mean" $corner $worst]
+  }
 }
 close $report
