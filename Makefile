@@ -144,7 +144,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: $(LAYOUT_DIR)/signoff.done
+# make signoff signs off release 1.0's level first and then the release 1.1 ECO level
+signoff: $(LAYOUT_DIR)/signoff.done $(ECO_LAYOUT_DIR)/signoff.done
 
 $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
 	@$(call refresh_sum,$(SIGNOFF_CONFIG) runs/signoff.csv signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
@@ -169,17 +170,19 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
 	@grep "^clock report" $(LAYOUT_DIR)/clock_report.log
 
 # Picture of the routed block for the documents, and the static drop maps of the last
-# sign-off run of each variant
+# sign-off run of each variant, with their scale and the rail's bumps
 .PHONY: layout-image ir-maps
 layout-image:
 	IMAGE_DEF=$(LAYOUT_DIR)/12_final.def IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/flow_layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1)
 
+# The maps come from the last sign-off run of the ECO level unless IR_LEVEL names another.
+IR_LEVEL ?= crux_ebc_eco1
 ir-maps:
 	@die=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $(LAYOUT_DIR)/12_final.def); \
 	for variant in func shift; do for rail in VDD VSS; do \
-	  python3 scripts/ir_map.py build/signoff/$(DESIGN)-$$variant/ir/$$rail.voltage.csv --rail $$rail --die $$die \
-	    --scale-mv 16.8 --out doc/ir_$${variant}_$$rail.png || exit 1; \
+	  python3 scripts/ir_map.py build/signoff/$(IR_LEVEL)-$$variant/ir/$$rail.voltage.csv --rail $$rail --die $$die \
+	    --scale-mv 16.8 --config signoff/$(IR_LEVEL).toml --out doc/ir_$${variant}_$$rail.png || exit 1; \
 	done; done
 
 # Worst setup and hold of the port paths by port group, in each sign-off mode at SS and FF,
@@ -317,3 +320,108 @@ check-targets:
 reset-xcheck-final:
 	SIM="$(SIM_RUN)" WORK=build/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(LAYOUT_DIR)/12_final.v \
 	  $(wildcard build/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+# Release 1.1: the BYTES_OUT register as an ECO on release 1.0's routed database
+# The patches in eco/ are applied to a copy of the RTL, testbench and model in the build
+# folder, in the order of ECO_PATCHES; rtl/, tb/ and model/ stay as release 1.0 has them.
+ECO := crux_ebc_eco1
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch eco/unit.patch)
+ECO_COPIED := rtl tb model tests/unit
+ECO_RTL_FILES = $(ECO_SRC)/rtl/crux_ebc_pkg.sv $(filter-out $(ECO_SRC)/rtl/crux_ebc_pkg.sv $(ECO_SRC)/rtl/crux_ebc.sv,$(sort $(wildcard $(ECO_SRC)/rtl/ebc_*.sv))) $(ECO_SRC)/rtl/crux_ebc.sv
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SRC)/patched.sum
+
+$(ECO_SRC)/inputs.sum: FORCE
+	@$(call refresh_sum,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(ECO_PATCHES))
+
+$(ECO_SRC)/patched.sum: $(ECO_SRC)/inputs.sum
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/unit $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 -i $(CURDIR)/$$patch || exit 1; done
+	@echo "eco: $(ECO_PATCHES) applied in $(ECO_SRC)"
+	@cp $< $@
+
+# Synthesis of the patched RTL with the release's script and settings: the reference of the
+# ECO's equivalence, and the cells that the ECO adds
+eco-synth: eco-source
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ECO layout stages on release 1.0's final database, each restarted only when its inputs change
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_REGISTERS := u_output.segment_sent* u_output.sent_length* u_registers.sent_seen* u_registers.length_seen* u_registers.bytes_out*
+ECO_GATES := u_registers.u_bytes_out_gate.u_icg
+ECO_CHANGED := u_ring_node.read_hold* u_ring_node.error_hold*
+export ECO_LAYOUT_DIR
+
+$(ECO_LAYOUT_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/crux_ebc.v $(SYNTH_NETLIST) eco/cones.py
+	@mkdir -p $(@D)
+	python3 eco/cones.py --patched $(ECO_SYNTH_DIR)/crux_ebc.v --release $(SYNTH_NETLIST) \
+	  --registers $(ECO_REGISTERS) --gates $(ECO_GATES) --changed $(ECO_CHANGED) --output $@
+
+define eco_stage
+$(ECO_LAYOUT_DIR)/$(1).sum: $(3) FORCE
+	@$$(call refresh_sum,$(3) flow/settings.tcl eco/$(2).tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_WORDS))
+
+$(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(1).sum
+	$$(call timed,eco,$(2),taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) eco/$(2).tcl,$(ECO_LAYOUT_DIR)/$(2).log)
+endef
+
+$(eval $(call eco_stage,1_logic,logic,$(LAYOUT_DIR)/12_final.odb $(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/scan_chains.txt))
+$(eval $(call eco_stage,2_route,route,$(ECO_LAYOUT_DIR)/1_logic.odb))
+$(eval $(call eco_stage,3_repair,repair,$(ECO_LAYOUT_DIR)/2_route.odb))
+
+# Any layout script in the flow's environment, as in make layout-run SCRIPT=path
+.PHONY: layout-run
+layout-run:
+	taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) $(SCRIPT)
+$(eval $(call eco_stage,final,final,$(ECO_LAYOUT_DIR)/3_repair.odb))
+
+# ECO GDS, as release 1.0's
+ECO_GDS := $(ECO_LAYOUT_DIR)/$(DESIGN).gds
+$(ECO_LAYOUT_DIR)/gds.sum: $(ECO_LAYOUT_DIR)/final.odb FORCE
+	@$(call refresh_sum,$(ECO_LAYOUT_DIR)/final.def flow/stream_gds.py $(CELL_GDS) $(LAYER_MAP),$(TECH_LEF) $(CELL_LEFS))
+
+$(ECO_GDS): $(ECO_LAYOUT_DIR)/gds.sum
+	$(call timed,eco,gds,$(KLAYOUT) -zz -rd def_file=$(ECO_LAYOUT_DIR)/final.def -rd gds_file=$@ \
+	  -rd lyt=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd cells="$(CELL_GDS)" -r flow/stream_gds.py,$(ECO_LAYOUT_DIR)/gds.log)
+
+# Clock report of the ECO database, with the new flops against their group's registers
+ECO_CLOCK_REPORT := $(ECO_LAYOUT_DIR)/clock_report.txt
+$(ECO_CLOCK_REPORT): $(ECO_LAYOUT_DIR)/final.odb scripts/flow_clock_report.tcl
+	@REPORT_DB=$< REPORT_FILE=$@ REPORT_EXTRACT=1 REPORT_NEW_FLOPS="$(ECO_REGISTERS)" LAYOUT_DIR=$(ECO_LAYOUT_DIR) \
+	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) scripts/flow_clock_report.tcl \
+	  > $(ECO_LAYOUT_DIR)/clock_report.log 2>&1 || (rm -f $@; tail -20 $(ECO_LAYOUT_DIR)/clock_report.log; exit 1)
+	@grep "^clock report" $(ECO_LAYOUT_DIR)/clock_report.log
+
+.PHONY: eco eco-clock-report
+eco: $(ECO_GDS) $(ECO_CLOCK_REPORT)
+eco-clock-report: $(ECO_CLOCK_REPORT)
+
+# Sign-off of the ECO level, with the flush, reset check and targets on its own final netlist.
+# Its starting utilization is that of the patched synthesis on release 1.0's core.
+ECO_CONFIG := signoff/$(ECO).toml
+$(ECO_LAYOUT_DIR)/signoff.sum: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-synth FORCE
+	@$(call refresh_sum,$(ECO_CONFIG) runs/signoff.csv signoff/$(ECO).limits.toml $(wildcard signoff/pending tb/pending) eco/design.json \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SYNTH_DIR)/crux_ebc.v $(ECO_LAYOUT_DIR)/final.def $(ECO_GDS) $(ECO_SRC)/patched.sum $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
+
+$(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff.sum
+	@rm -f $@
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(ECO_LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(ECO_LAYOUT_DIR)/signoff_func.log)"
+	signoff run $(ECO_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(ECO_LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(ECO_LAYOUT_DIR)/signoff_shift.log)"
+	WORK=$(ECO_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_LAYOUT_DIR)/scan_chains.txt
+	$(MAKE) eco-reset-xcheck
+	python3 scripts/check_targets.py --netlist $(ECO_LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/1_floorplan.def \
+	  --synth-netlist $(ECO_SYNTH_DIR)/crux_ebc.v --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --report build/signoff/$(ECO)-func/report.json --report build/signoff/$(ECO)-shift/report.json
+	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(ECO_LAYOUT_DIR)/signoff_func.log $(ECO_LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@touch $@
+
+# Four-state reset check of the ECO's final netlist, with the cell models of its scan flush
+.PHONY: eco-reset-xcheck
+eco-reset-xcheck:
+	SIM="$(SIM_RUN)" WORK=$(ECO_DIR)/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(ECO_LAYOUT_DIR)/final.v \
+	  $(wildcard $(ECO_DIR)/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
