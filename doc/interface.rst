@@ -391,14 +391,19 @@ number of blocks whose last beat has left the port.
 ``BYTES_OUT`` counts a segment where ``BLOCKS_OUT`` counts its block, when its
 last word leaves its lane for the output queue, and adds the length that the
 segment's last beat carries on ``out_length``. The zero-length beat of an
-all-zero block or an empty pass adds 0. A segment is in ``BYTES_OUT`` after
-the second ``clk`` edge that follows the edge at which its last word leaves
-the lane, the same edge at which ``BLOCKS_OUT`` takes a block whose last
-segment it is. A read therefore returns every segment whose last word left
-its lane at least K = 3 ``clk`` cycles before the cycle in which the request
-reaches the core, and the two counters always agree about every block. Once
-the output queue is empty, ``BYTES_OUT`` equals the sum of ``out_length`` over
-the last beats taken at the port. Rate control reads it once a frame. At the
+all-zero block or an empty pass adds 0. Say a last word leaves its lane at the
+edge that ends cycle t. The segment is in ``BYTES_OUT`` after the second
+``clk`` edge that follows, from cycle t + 3 on, so a read that reaches the
+core in cycle n returns exactly the segments with t at most n - 3 (K = 3).
+``BLOCKS_OUT`` takes a block at the same edges as its last segment, so a block
+is in ``BLOCKS_OUT`` in exactly the cycles in which its last segment is in
+``BYTES_OUT``.
+
+The output queue's head drives the port, and a word pushed into an empty
+queue at the edge that ends cycle t is offered from cycle t + 1. So a read
+that reaches the core two or more cycles after the last beat taken at the
+port, with none offered since, returns the sum of ``out_length`` over the last
+beats taken at the port. Rate control reads the count once a frame. At the
 port's peak of one 8-byte beat per cycle it wraps after about 0.63 s, so such
 software sees at most one wrap between two reads.
 

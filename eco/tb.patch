@@ -149,8 +149,26 @@
      held_valid = 1'b0;
      in_done_cycle.delete();
      out_done_cycle.delete();
-@@ -543,9 +629,15 @@
-     if (rst_n && out_valid && !out_ready) begin
+@@ -530,8 +616,11 @@
+       end
+     end
+ 
+-    // codestream: a held beat stays unchanged until it moves
+-    if (held_valid && rst_n) begin
++    // Codestream: a held beat stays unchanged until it moves. A core reset
++    // shorter than the synchronizer's delay ends before it drops out_valid,
++    // so neither the held beat nor a stall is judged until out_valid must be
++    // 0 after the fall.
++    if (held_valid && rst_n && core_edges_after_fall() > CORE_QUIET_FROM) begin
+       if (out_valid !== 1'b1) begin
+         fail("out_valid fell before the beat moved");
+       end else if ({out_last, out_data, out_lane, out_plane, out_pass, out_length} !== held_beat) begin
+@@ -540,12 +629,18 @@
+     end
+     held_valid = rst_n && out_valid && !out_ready;
+     held_beat = {out_last, out_data, out_lane, out_plane, out_pass, out_length};
+-    if (rst_n && out_valid && !out_ready) begin
++    if (rst_n && out_valid && !out_ready && core_edges_after_fall() >= CORE_QUIET_FROM) begin
        stall_cycles++;
      end
 +    port_was_idle = !valid_before;
@@ -165,7 +183,7 @@
  
      // intake
      intake_taken = in_valid && in_ready;
-@@ -554,6 +646,7 @@
+@@ -554,6 +649,7 @@
          fail("intake beat taken with no block presented");
        end else begin
          if (intake_beat == 0) begin
@@ -173,7 +191,7 @@
            flight = new();
            flight.block = intake_block;
            flight.number = block_number;
-@@ -635,6 +728,7 @@
+@@ -635,6 +731,7 @@
      if (ring_in_valid) begin
        ring_sent++;
        ring_sent_edge = ring_cycle;
@@ -181,7 +199,7 @@
      end
  
      if (ring_checks_on && ring_quiet && {ring_out_valid, ring_out_sof, ring_out_data} !== '0) begin
-@@ -935,6 +1029,7 @@
+@@ -935,6 +1032,7 @@
      expect_register(REG_BLOCKS_IN, blocks_in, '1);
      expect_register(REG_BLOCKS_OUT, blocks_out, '1);
      expect_register(REG_STALL_CYCLES, stall_cycles, '1);
@@ -189,7 +207,7 @@
    endtask
  
    // A counter read under traffic lies between the counts at sending and at
-@@ -951,6 +1046,75 @@
+@@ -951,6 +1049,75 @@
      end
    endtask
  
@@ -265,7 +283,7 @@
    // Throughput of a run in which the intake never waits and out_ready is 1
    task automatic report_throughput(input bit figures);
      longint worst;
-@@ -1502,8 +1666,8 @@
+@@ -1502,8 +1669,8 @@
  
    // Every register and frame kind
    task automatic run_ring();
@@ -276,7 +294,7 @@
      logic [31:0] patterns[$] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0001, 32'h8000_0000};
      logic [47:0] frame;
      logic [47:0] reply;
-@@ -1516,6 +1680,9 @@
+@@ -1516,6 +1683,9 @@
      int          sent_count[3];
      int          back_count[3];
      int          end_count[3];
@@ -286,7 +304,7 @@
  
      load_case("short");
      load_case("natural");
-@@ -1528,6 +1695,7 @@
+@@ -1528,6 +1698,7 @@
      expect_register(REG_BLOCKS_OUT, 32'h0, '1);
      expect_register(REG_STALL_CYCLES, 32'h0, '1);
      expect_register(REG_SCRATCH, 32'h0, '1);
@@ -294,7 +312,7 @@
  
      // SCRATCH
      foreach (patterns[i]) begin
-@@ -1647,8 +1815,10 @@
+@@ -1647,8 +1818,10 @@
        expect_counter_between(REG_BLOCKS_IN, blocks_in);
        expect_counter_between(REG_BLOCKS_OUT, blocks_out);
        expect_counter_between(REG_STALL_CYCLES, stall_cycles);
@@ -305,7 +323,7 @@
      expect_counters();
  
      // unused CONTROL bits are ignored and read 0
-@@ -1667,8 +1837,10 @@
+@@ -1667,8 +1840,10 @@
      enqueue("short", 2 * lanes, 2, LAST_NORMAL);
      core_cycles(300);
      sent_count = '{blocks_in, blocks_out, stall_cycles};
@@ -316,7 +334,7 @@
      wait_traffic_done(40000);
      end_count = '{blocks_in, blocks_out, stall_cycles};
      foreach (end_count[i]) begin
-@@ -1682,6 +1854,16 @@
+@@ -1682,6 +1857,16 @@
      blocks_in = end_count[0];
      blocks_out = end_count[1];
      stall_cycles = end_count[2];
@@ -333,7 +351,7 @@
      expect_counters();
  
      // clear, alone and with hold
-@@ -1689,6 +1871,7 @@
+@@ -1689,6 +1874,7 @@
      blocks_in = 0;
      blocks_out = 0;
      stall_cycles = 0;
@@ -341,7 +359,7 @@
      expect_register(REG_CONTROL, 32'h0, '1);
      expect_counters();
      hold_off = 1'b0;
-@@ -1716,6 +1899,7 @@
+@@ -1716,6 +1902,7 @@
      blocks_in = 0;
      blocks_out = 0;
      stall_cycles = 0;
@@ -349,7 +367,7 @@
      expect_register(REG_STATUS, 32'h0, '1);
    endtask
  
-@@ -1744,6 +1928,7 @@
+@@ -1744,6 +1931,7 @@
      blocks_in = 0;
      blocks_out = 0;
      stall_cycles = 0;
@@ -357,7 +375,7 @@
      expect_register(REG_STATUS, 32'h0, '1);
  
      error_block(LAST_EXTRA, 2);
-@@ -1914,6 +2099,357 @@
+@@ -1914,6 +2102,384 @@
      expect_register(REG_STATUS, 32'h0, '1);
    endtask
  
@@ -647,6 +665,31 @@
 +    expect_counters();
 +  endtask
 +
++  // The shortest core reset, low for two clk cycles and so at two edges,
++  // while the port is held with a last word waiting behind the full output
++  // queue. The word's length is offered to the queue as the reset comes, and
++  // the count must still read 0 after it.
++  task automatic bytes_short_core_reset();
++    ready_low = 1'b1;
++    repeat (lanes + 1) enqueue("sparse", 1, SPARSE_ONE_PLANE, LAST_NORMAL);
++    wait_blocks_in(blocks_in + lanes + 1, 40000);
++    core_cycles(HOLD_SETTLE);
++    @(posedge clk);
++    #0.1;
++    rst_n = 1'b0;
++    #(2.0 * period_ns);
++    rst_n = 1'b1;
++    #0.01;
++    ready_low = 1'b0;
++    ring_gap_max = 0;
++    ring_align(node_running_edge());
++    expect_register(REG_BYTES_OUT, 32'h0, '1);
++    ring_gap_max = 2;
++    enqueue("short", lanes, 0, LAST_NORMAL);
++    wait_traffic_done(40000);
++    expect_counters();
++  endtask
++
 +  // Ring reset alone in mid-traffic: the first frame starts at the third
 +  // ring edge after it, and the count goes on
 +  task automatic bytes_ring_reset();
@@ -705,6 +748,8 @@
 +    bytes_core_reset(1'b1);
 +    step = "core reset, node running";
 +    bytes_core_reset(1'b0);
++    step = "short core reset";
++    bytes_short_core_reset();
 +
 +    step = "ring reset";
 +    bytes_ring_reset();
@@ -715,7 +760,7 @@
    // scan shift with random fill: activity for the shift power
    task automatic set_scan_clock(input int group, input logic level);
      case (group)
-@@ -1982,7 +2518,7 @@
+@@ -1982,7 +2548,7 @@
  
    // Each run is a process of its own, which keeps the generated code of any
    // one process small enough to compile quickly.
@@ -724,7 +769,7 @@
    bit    run_started = 1'b0;
    bit    run_finished = 1'b0;
  
-@@ -2065,6 +2601,14 @@
+@@ -2065,6 +2631,14 @@
        run_finished = 1'b1;
      end
    end
