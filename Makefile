@@ -147,8 +147,14 @@ SIGNOFF_FLAGS ?=
 # make signoff signs off release 1.0's level first and then the release 1.1 ECO level
 signoff: $(LAYOUT_DIR)/signoff.done $(ECO_LAYOUT_DIR)/signoff.done
 
+# A level's sign-off depends on its own rows of runs/signoff.csv alone, counted under the
+# file's name, so that recording another level does not sign this one off again.
+level_rows = { grep -E '^(name|$(1)-[a-z]+),' runs/signoff.csv | sha256sum | sed 's|-$$|runs/signoff.csv|'; }
+refresh_signoff_sum = mkdir -p $(@D); { sha256sum $(1); $(call level_rows,$(2)); sha256sum $(3); echo '$(4)'; } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
-	@$(call refresh_sum,$(SIGNOFF_CONFIG) runs/signoff.csv signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
+	@$(call refresh_signoff_sum,$(SIGNOFF_CONFIG),$(DESIGN),signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),$(SIGNOFF_FLAGS))
 
 $(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
@@ -274,26 +280,34 @@ scan-shift:
 
 # Hand-off views: the routed database, GDS and netlist as built, the abstract, parasitics,
 # sign-off constraints, one timing model per mode and corner, each from a session of its
-# own with that corner's libraries, and the scan description traced from the netlist
+# own with that corner's libraries, and the scan description traced from the netlist.
+# They are release 1.0's unless HANDOFF_SOURCE names another level's database, DEF and
+# netlist (without their extensions) and HANDOFF_GDS its GDS, as eco-handoff does.
 HANDOFF_DIR := build/handoff
+HANDOFF_SOURCE := $(LAYOUT_DIR)/12_final
+HANDOFF_GDS := $(FINAL_GDS)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 handoff_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(MACRO_LIBS)
-handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_STEP=$(1) $(3) $(LAYOUT_RUN) flow/handoff.tcl
+handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_STEP=$(1) $(3) $(LAYOUT_RUN) flow/handoff.tcl
 
 define handoff_model
 $(call timed,handoff,model_$(1)_$(2),$(call handoff_run,model,$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2)),$(HANDOFF_WORK)/model_$(1)_$(2).log)
 
 endef
 
-.PHONY: handoff check-views
-handoff: $(FINAL_GDS)
+.PHONY: handoff check-views eco-handoff eco-check-views
+# HANDOFF_THREADS sets the threads of the sessions alone. THREADS is an input of every
+# layout stage, so setting it on the command line would build them all again.
+HANDOFF_THREADS := $(THREADS)
+handoff: private THREADS := $(HANDOFF_THREADS)
+handoff: $(HANDOFF_GDS)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_WORK)
-	cp $(LAYOUT_DIR)/12_final.odb $(HANDOFF_DIR)/$(DESIGN).odb
-	cp $(LAYOUT_DIR)/12_final.def $(HANDOFF_DIR)/$(DESIGN).def
-	cp $(LAYOUT_DIR)/12_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(FINAL_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(HANDOFF_SOURCE).odb $(HANDOFF_DIR)/$(DESIGN).odb
+	cp $(HANDOFF_SOURCE).def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(HANDOFF_SOURCE).v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_GDS) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	$(call timed,handoff,views,$(call handoff_run,views,SS),$(HANDOFF_WORK)/views.log)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(mode),$(corner))))
 	python3 scripts/scan_description.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --lef $(CELL_LEFS) \
@@ -301,10 +315,23 @@ handoff: $(FINAL_GDS)
 	@ls $(HANDOFF_DIR)
 
 # The views held to each other: the abstract against the DEF and the port table, and each
-# timing model against OpenSTA on the netlist and parasitics of its corner
+# timing model against OpenSTA on the netlist and parasitics of its corner. With
+# VIEWS_REFERENCE the abstract's pins are held to that DEF's pins as well. Each OpenSTA
+# session takes four threads, and VIEWS_JOBS of them run at a time.
+VIEWS_JOBS ?= 2
 check-views:
 	python3 scripts/check_views.py --dir $(HANDOFF_DIR) --design $(DESIGN) --ports doc/interface.rst \
-	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) $(call handoff_libs,$(corner)))
+	  --modes $(HANDOFF_MODES) $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) $(call handoff_libs,$(corner))) \
+	  --jobs $(VIEWS_JOBS) $(if $(VIEWS_REFERENCE),--reference-def $(VIEWS_REFERENCE))
+
+# The same views of the release 1.1 ECO database, in its own folder. Its abstract must keep
+# release 1.0's pins, so they are held to release 1.0's final DEF, the ECO's start, which
+# does not wait for release 1.0's own hand-off.
+eco-handoff:
+	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SOURCE=$(ECO_LAYOUT_DIR)/final HANDOFF_GDS=$(ECO_GDS)
+
+eco-check-views:
+	@$(MAKE) --no-print-directory check-views HANDOFF_DIR=$(ECO_DIR)/handoff VIEWS_REFERENCE=$(LAYOUT_DIR)/12_final.def
 
 # Targets that sign-off does not measure: SLVT share and starting utilization on the CI
 # placement, and with REPORTS the static drop of each workload's sign-off run
@@ -405,7 +432,7 @@ eco-clock-report: $(ECO_CLOCK_REPORT)
 # Its starting utilization is that of the patched synthesis on release 1.0's core.
 ECO_CONFIG := signoff/$(ECO).toml
 $(ECO_LAYOUT_DIR)/signoff.sum: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-synth FORCE
-	@$(call refresh_sum,$(ECO_CONFIG) runs/signoff.csv signoff/$(ECO).limits.toml $(wildcard signoff/pending tb/pending) eco/design.json \
+	@$(call refresh_signoff_sum,$(ECO_CONFIG),$(ECO),signoff/$(ECO).limits.toml $(wildcard signoff/pending tb/pending) eco/design.json \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SYNTH_DIR)/crux_ebc.v $(ECO_LAYOUT_DIR)/final.def $(ECO_GDS) $(ECO_SRC)/patched.sum $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
 
 $(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff.sum

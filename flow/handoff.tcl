@@ -13,7 +13,12 @@ file mkdir $work
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db $final_db
+# The flow's final database unless HANDOFF_DB names another, such as an ECO level's
+set source_db $final_db
+if {[info exists ::env(HANDOFF_DB)]} {
+  set source_db $::env(HANDOFF_DB)
+}
+read_db $source_db
 
 if {$::env(HANDOFF_STEP) eq "views"} {
   # Parasitics

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the hand-off views of a block to each other: the abstract against the routed DEF and the
-port table of the interface document, and each timing model against OpenSTA."""
+port table of the interface document, and each timing model against OpenSTA. With --reference-def
+the abstract's pins are also held to those of an earlier level."""
 
 import argparse
 import gzip
@@ -90,8 +91,8 @@ ORIENTATIONS = {
 
 
 def read_def(path):
-    """Die, signal pins and the layers that carry wires."""
-    design = {"pins": {}, "wired": set(), "die": None}
+    """Die, signal pins, supply pins and the layers that carry wires."""
+    design = {"pins": {}, "supplies": {}, "wired": set(), "die": None}
     scale = 1000.0
     section = None
     pin = None
@@ -118,10 +119,9 @@ def read_def(path):
             continue
         if words[0] == "-":
             name = words[1]
-            pin = None
-            if "SPECIAL" not in words:
-                pin = {"direction": words[words.index("DIRECTION") + 1], "shapes": []}
-                design["pins"][name] = pin
+            direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+            pin = {"direction": direction, "shapes": []}
+            design["supplies" if "SPECIAL" in words else "pins"][name] = pin
             shapes = []
         elif pin is not None and words[:2] == ["+", "LAYER"]:
             numbers = [float(word) for word in words if re.match(r"-?\d+$", word)]
@@ -212,6 +212,82 @@ def check_pins(lef_path, def_path, table):
     layers = ", ".join(sorted(routed["wired"], key=lambda name: int(name[1:])))
     summary = (f"{len(signals)} signal pins held to the DEF and the port table (name, layer, edge, position, "
                f"order), obstructions checked on {layers}")
+    return faults, summary
+
+
+# Pins of a reference level
+
+def edge_rank(rect, width, height):
+    """Sort key of a signal pin in the hand-off's order: west then east from top to bottom,
+    north then south from west to east."""
+    side = edge_of(rect, width, height)
+    if side is None:
+        return None
+    position = {"west": -rect[1], "east": -rect[1], "north": rect[0], "south": rect[0]}[side]
+    return (["west", "east", "north", "south"].index(side), position)
+
+
+def bounding_box(shapes):
+    return (min(rect[0] for _, rect in shapes), min(rect[1] for _, rect in shapes),
+            max(rect[2] for _, rect in shapes), max(rect[3] for _, rect in shapes))
+
+
+def check_reference_pins(lef_path, reference_path):
+    """The abstract's pins against those of another level's final DEF. Every pin must keep its
+    name, layers and shapes, and the signal pins their order, which the hand-off derives from
+    their edges and positions."""
+    faults = []
+    lef = read_lef(lef_path)
+    reference = read_def(reference_path)
+    _, _, width, height = reference["die"]
+    if lef["size"] is None or abs(lef["size"][0] - width) > 0.0005 or abs(lef["size"][1] - height) > 0.0005:
+        faults.append(f"the abstract's size {lef['size']} is not the reference die's {width} x {height}")
+
+    # Names
+    have = {pin["name"]: pin for pin in lef["pins"]}
+    wanted = {**reference["pins"], **reference["supplies"]}
+    for name in sorted(set(wanted) - set(have)):
+        faults.append(f"the abstract has no pin {name}, which the reference has")
+    for name in sorted(set(have) - set(wanted)):
+        faults.append(f"the abstract has pin {name}, which the reference does not have")
+
+    # Layers and shapes, to the nanometre
+    def outline(shapes):
+        return sorted((layer, tuple(round(value, 3) for value in rect)) for layer, rect in shapes)
+
+    for name in sorted(set(have) & set(wanted)):
+        mine, theirs = outline(have[name]["shapes"]), outline(wanted[name]["shapes"])
+        if mine == theirs:
+            continue
+        if len(mine) == 1 and len(theirs) == 1:
+            faults.append(f"{name}: {mine[0][0]} {mine[0][1]} in the abstract, {theirs[0][0]} {theirs[0][1]} in the reference")
+        else:
+            unmatched = len(set(mine) ^ set(theirs))
+            faults.append(f"{name}: {len(mine)} shapes in the abstract, {len(theirs)} in the reference, {unmatched} of them not in both")
+
+    # Order
+    ranked = []
+    for name, pin in reference["pins"].items():
+        rank = edge_rank(bounding_box(pin["shapes"]), width, height) if pin["shapes"] else None
+        if rank is None:
+            faults.append(f"the reference's pin {name} lies on no single edge of the die")
+        else:
+            ranked.append((rank, name))
+    order = [name for _, name in sorted(ranked)]
+    listed = [pin["name"] for pin in lef["pins"]]
+    signals = [name for name in listed if name not in reference["supplies"]]
+    if signals != order:
+        first = next((index for index, (mine, theirs) in enumerate(zip(signals, order)) if mine != theirs),
+                     min(len(signals), len(order)))
+        mine = signals[first] if first < len(signals) else "missing"
+        theirs = order[first] if first < len(order) else "missing"
+        faults.append(f"the abstract's signal pin {first + 1} is {mine}, where the reference's order has {theirs}")
+    supplies_first = [name for name in listed[:len(signals)] if name in reference["supplies"]]
+    if supplies_first:
+        faults.append(f"the abstract lists supply pin {supplies_first[0]} before a signal pin")
+
+    summary = (f"{len(reference['pins'])} signal and {len(reference['supplies'])} supply pins held to "
+               f"{reference_path} (name, layer, shape and position, order)")
     return faults, summary
 
 
@@ -523,6 +599,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="OpenSTA sessions at a time")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--skip-timing", action="store_true", help="check the abstract only")
+    parser.add_argument("--reference-def", help="final DEF of a level whose pins the abstract must keep")
     args = parser.parse_args()
 
     design = args.design
@@ -546,6 +623,13 @@ def main():
         table = []
         faults, summary = [str(error)], "the abstract could not be read"
     report("abstract", faults, summary)
+
+    if args.reference_def:
+        try:
+            faults, summary = check_reference_pins(base + ".lef", args.reference_def)
+        except (OSError, ViewError, KeyError, ValueError, TypeError) as error:
+            faults, summary = [str(error)], "the reference could not be read"
+        report("reference pins", faults, summary)
 
     if not args.skip_timing:
         libraries = {entry[0]: entry[1:] for entry in args.libs}
