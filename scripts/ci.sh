@@ -37,8 +37,13 @@ step unit-lane bash tests/unit/run_lane.sh
 step unit-periphery bash tests/unit/periphery_run.sh
 step bench-probes make bench-probes
 
-# Sign-off: lock, design, bench and mutants on the RTL
-step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench,mutants --out "$out/signoff-function"
+# Sign-off: lock, design, bench, coverage and mutants on the RTL
+step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+
+# Release 1.1 ECO level: patched sources, their synthesis, and the same checks
+step eco-synth make eco-synth
+step eco-function signoff run signoff/crux_ebc_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco-function"
+step eco-early signoff run signoff/crux_ebc_eco1.toml --early build/crux_ebc_eco1/synth/crux_ebc.v
 
 # Layout through global placement, its checks, equivalence, early sign-off
 step layout make ci-flow
