@@ -15,6 +15,12 @@ proc plain {name} {
   string map {\\ ""} $name
 }
 
+# The database keeps brackets in names escaped, as the release's netlist has them, so
+# that the DEF, the netlist and the parasitics name new cells and nets alike.
+proc escaped {name} {
+  string map {[ \\[ ] \\]} [plain $name]
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} { error "eco: no instance $name" }
@@ -42,7 +48,7 @@ proc pin_net {inst pin} {
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create $::block "[plain [$inst getName]]_$pin"]
+    $iterm connect [odb::dbNet_create $::block [escaped "[plain [$inst getName]]_$pin"]]
   }
   return [$iterm getNet]
 }
@@ -57,15 +63,15 @@ set added {}
 proc new_cell {master name} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "eco: no cell $master" }
-  if {[$::block findInst $name] ne "NULL"} { error "eco: $name exists already" }
-  set inst [odb::dbInst_create $::block $cell $name]
+  if {[$::block findInst [escaped $name]] ne "NULL"} { error "eco: $name exists already" }
+  set inst [odb::dbInst_create $::block $cell [escaped $name]]
   lappend ::added $inst
   return $inst
 }
 
 proc new_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+  set net [$::block findNet [escaped $name]]
+  if {$net eq "NULL"} { set net [odb::dbNet_create $::block [escaped $name]] }
   return $net
 }
 
