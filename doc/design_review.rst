@@ -149,3 +149,67 @@ the pins per edge, the ping-pong hand-off and intake rate, the write-behind
 distance at wraps, the raw packer width, the output port bandwidth, the SRAM
 read path, the column step, the feedthrough run, the port budgets, the power
 and the drop budget.
+
+Release 1.1 change
+------------------
+
+The byte counter of release 1.1 and its ECO plan were reviewed in the same way
+by a reviewer given the requirements, the plan, the change's plan and release
+1.0's interface and RTL. The change's plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new ``ICGx2`` (a don't-use cell, so never resized) wired straight to
+       the 32 counter flops: about 15 fF of clock pins and 14 fF of wire give
+       70 to 130 ps of clock slew at typical against sign-off's 60 ps, and at
+       SS the flops hang 72 to 116 ps below a leaf at about 264 ps. Skew over
+       ``clk`` registers goes from about 36 ps to 90 to 150 ps against 80 ps,
+       and at FF every path into the counter needs hold padding.
+     - serious
+     - The ECO has a clock step: the gate sits on the leaf net of a
+       neighbouring gate with two leaf buffers behind it, each event stage
+       gets a leaf buffer, and each size and tap is chosen by arrival at SS
+       against group 3's mean without moving group 3's registers by more than
+       3 ps. The patched RTL has the same gate. New flops stay off chain ends.
+     - Sign-off clocks check of both ECO variants; clock report on the ECO
+       database (skew, port-register window, new flops against their group at
+       SS and FF); FF hold of both modes.
+   * - E2
+     - Counted at the port, ``BYTES_OUT`` lags ``BLOCKS_OUT`` while the
+       packetizer stalls: lane 1's last CUP segment of block n (300 bytes) and
+       a lane 2 MRP segment (40 bytes) sit in the two-entry output queue with
+       ``out_ready`` at 0 for 2,000 cycles. ``BLOCKS_OUT`` counts block n and
+       ``BYTES_OUT`` lacks 340 bytes, so rate control reads frame f short and
+       frame f+1 long.
+     - moderate
+     - A segment is counted when its last word leaves its lane, where
+       ``BLOCKS_OUT`` counts blocks. This keeps ``out_ready`` off the event
+       path and adds no port register.
+     - Bench run ``bytes_out``: ``out_ready`` held low across a block's last
+       segment, with both counters read together against the model.
+   * - E3
+     - The target check cannot judge the starting utilization of an ECO,
+       which has no floorplan. On the ECO's final DEF it reads (9,279 +
+       5,056) / 24,688 = 58.1% and fails. On release 1.0's floorplan DEF it
+       passes and measures nothing of the ECO.
+     - moderate
+     - The ECO's utilization is the patched synthesis's cells and the macros
+       on the frozen core, 52.1%, stated once in the specification. The SLVT
+       share and the drop come from the ECO database.
+     - Target checks of ``make signoff`` on the ECO level.
+
+The reviewer also checked, and found sound, the wrap time (0.632 s, about 19
+frames at 30 frames per second), a two-cycle event pipeline against a clearing
+write, the resets of each domain alone with a read in the first cycle after
+each, the refusal of writes and of 0x17 and above, the 32-bit read through the
+ring, timing from stage to stage across the die, equivalence by register name
+with scan held off, the chain balance and a keep list of ports, pins, pin
+order and outline.

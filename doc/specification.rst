@@ -531,3 +531,88 @@ workloads are the functional peak (every lane coding dense planes at 850 MHz,
 bench run ``dense``) and scan shift at 200 MHz with random fill (bench run
 ``shift``). Each 256x64 SRAM counts 2.0 mW and each 128x64 file 1.5 mW in both.
 These SRAM figures are estimates, and so is every drop that rests on them.
+
+Release 1.1: byte counter by ECO
+--------------------------------
+
+Release 1.1 adds the read-only core register ``BYTES_OUT`` (0x16 in the
+interface). Rate control sets each channel's quantization from the
+codestream bytes of the last frame, and reads them together with
+``BLOCKS_OUT``. The change goes in as a functional ECO on release 1.0's
+routed database, so release 1.0's RTL, testbench and layout scripts stay as
+they are, and ``make`` still builds release 1.0's database. The RTL and
+testbench changes are patches in ``eco/``, which ``make`` applies to a copy in
+the build folder.
+
+Event stages
+~~~~~~~~~~~~
+
+The count is taken where ``BLOCKS_OUT`` takes its blocks: when a segment's last
+word is pushed from its lane into the output queue. A count taken at the port
+would lag ``BLOCKS_OUT`` by up to two queued segments for as long as the
+packetizer stalls. The output assembler registers the push of a last word
+(``segment_sent``) and the length that the word's beat will carry
+(``sent_length``). The core registers, 120 um to the west, register both again
+(``sent_seen``, ``length_seen``), and only then is the length added. So every
+path crosses the die once, between two registers, and no new path starts at
+``out_ready``. The push, the block's end in the lane and the count all land on
+the same edges, so ``BYTES_OUT`` and ``BLOCKS_OUT`` agree about every block
+whenever they are read in one request or two. The length register has no
+reset, because the counter reads it only while ``sent_seen`` is 1.
+
+Counter clock
+~~~~~~~~~~~~~
+
+The counter is clocked like the other three counters, through a clock gate of
+its own (``u_bytes_out_gate``), open on ``sent_seen``, on a clearing write and
+during reset. The patched RTL and the ECO use the same gate, because the
+equivalence check compares them register by register. One ``ICGx2`` driving
+32 scan flops would give a clock slew near 70 ps at typical and hang up to
+120 ps below the leaves at SS, so the ECO builds a branch for it as the tree
+builder built the others: the gate on the leaf net of ``BLOCKS_OUT``'s gate,
+and two leaf buffers behind it, 16 flops each. The two event stages each get a
+leaf buffer of their own beside them. The ECO picks each buffer's size and tap
+(the parent net of the nearest leaf, or one level up) by the arrival at SS
+against the mean of group 3's registers, and refuses a choice that moves the
+arrival of group 3's own registers by more than 3 ps.
+
+Cells and places
+~~~~~~~~~~~~~~~~
+
+The ECO adds 66 flops, the clock gate, four clock buffers, 166 cells copied
+from the patched synthesis and 70 cells of the read path, 307 in all. The
+copied cells are the cones of the new registers and of the gate's enable,
+traced in the patched netlist back to register outputs and to nets that
+already feed an unchanged register, which the database holds under the same
+register name. The read path is changed at the ring node's read and error
+registers, which load in the cycle of a request: the count of a request to
+0x16 is ORed into the read data, and the error flag becomes the write bit,
+because release 1.0 reads 0 with the error flag at 0x16.
+
+Each new cell is placed at the mean place of the cells that it connects to.
+Cells of the core registers and the ring node are also drawn to their unit's
+centre, so the event stages sit at the two ends of the die. Release 1.0's
+cells are locked while the new cells are legalized into free sites, so no
+cell of release 1.0 moves or goes.
+
+Chains
+~~~~~~
+
+The new flops belong to group 3, the group of the output assembler and the
+core registers. Keeping every chain within one flop of the others would move
+release 1.0's flops to other groups, so the new flops are spread over group
+3's eight chains instead: two chains take 9 and six take 8, from north to
+south as the chains' bands run, each flop in the link of its chain that it
+lengthens least. No flop goes at a chain's end, because the last flop drives a
+``scan_out`` port in functional mode too, and a link's delay cells stay in
+front of the flop that they protect. Group 3's chains are 360 or 361 flops
+long and the others keep 352 or 353, so a load takes 361 shift cycles in place
+of 353, 2.3% more tester time.
+
+Utilization
+~~~~~~~~~~~
+
+The ECO level has no floorplan of its own. Its starting utilization is the
+patched synthesis's standard cells (56,423 cells, 7,814 um2) with the macros
+(5,056 um2) on release 1.0's core of 24,688 um2: 52.1%. The SLVT share and the
+static drop are measured on the ECO's own database.
