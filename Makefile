@@ -144,8 +144,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-# make signoff signs off release 1.0's level first and then the release 1.1 ECO level
-signoff: $(LAYOUT_DIR)/signoff.done $(ECO_LAYOUT_DIR)/signoff.done
+# make signoff signs off release 1.0's level first and then the release 1.1 ECO level, whose
+# sign-off rules follow below
+signoff: $(LAYOUT_DIR)/signoff.done
 
 # A level's sign-off depends on its own rows of runs/signoff.csv alone, counted under the
 # file's name, so that recording another level does not sign this one off again.
@@ -178,8 +179,10 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
 # Picture of the routed block for the documents, and the static drop maps of the last
 # sign-off run of each variant, with their scale and the rail's bumps
 .PHONY: layout-image ir-maps
+# The picture shows the ECO level's routed block unless IMAGE_DEF names another DEF.
+IMAGE_DEF ?= $(ECO_LAYOUT_DIR)/final.def
 layout-image:
-	IMAGE_DEF=$(LAYOUT_DIR)/12_final.def IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/flow_layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1)
 
 # The maps come from the last sign-off run of the ECO level unless IR_LEVEL names another.
@@ -384,7 +387,12 @@ ECO_GATES := u_registers.u_bytes_out_gate.u_icg
 ECO_CHANGED := u_ring_node.read_hold* u_ring_node.error_hold*
 export ECO_LAYOUT_DIR
 
-$(ECO_LAYOUT_DIR)/cones.tcl: $(ECO_SYNTH_DIR)/crux_ebc.v $(SYNTH_NETLIST) eco/cones.py
+# The scan stitch writes release 1.0's chain list.
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_scan_stitch.odb ;
+
+# Written anew on every call, after the patched synthesis is brought up to date; the logic
+# stage runs again only if its content changes.
+$(ECO_LAYOUT_DIR)/cones.tcl: eco-synth $(SYNTH_NETLIST) eco/cones.py
 	@mkdir -p $(@D)
 	python3 eco/cones.py --patched $(ECO_SYNTH_DIR)/crux_ebc.v --release $(SYNTH_NETLIST) \
 	  --registers $(ECO_REGISTERS) --gates $(ECO_GATES) --changed $(ECO_CHANGED) --output $@
@@ -434,6 +442,8 @@ ECO_CONFIG := signoff/$(ECO).toml
 $(ECO_LAYOUT_DIR)/signoff.sum: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-synth FORCE
 	@$(call refresh_signoff_sum,$(ECO_CONFIG),$(ECO),signoff/$(ECO).limits.toml $(wildcard signoff/pending tb/pending) eco/design.json \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SYNTH_DIR)/crux_ebc.v $(ECO_LAYOUT_DIR)/final.def $(ECO_GDS) $(ECO_SRC)/patched.sum $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
+
+signoff: $(ECO_LAYOUT_DIR)/signoff.done
 
 $(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff.sum
 	@rm -f $@
