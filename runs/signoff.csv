@@ -41,3 +41,45 @@ crux_ebc-shift,setup_slack_ns,0.078622
 crux_ebc-shift,synth_cells,56028
 crux_ebc-shift,timed_endpoints,46892
 crux_ebc-shift,wire_length_um,357009
+crux_ebc_eco1-func,bench_block_cycles,5025
+crux_ebc_eco1-func,bench_busy_from_ns,1217
+crux_ebc_eco1-func,bench_busy_to_ns,18305
+crux_ebc_eco1-func,bench_lanes,3
+crux_ebc_eco1-func,bench_samples_per_kcycle,650
+crux_ebc_eco1-func,bench_shift_from_ns,325
+crux_ebc_eco1-func,bench_shift_to_ns,2325
+crux_ebc_eco1-func,cell_area_um2,9325.09
+crux_ebc_eco1-func,core_area_um2,24687.6
+crux_ebc_eco1-func,die_area_um2,25389.6
+crux_ebc_eco1-func,excepted_endpoints,550
+crux_ebc_eco1-func,exceptions,12
+crux_ebc_eco1-func,hold_slack_ns,0.016441
+crux_ebc_eco1-func,lane_samples_per_kcycle,216.667
+crux_ebc_eco1-func,max_delays_ns,1.176
+crux_ebc_eco1-func,period_ns,1.176
+crux_ebc_eco1-func,power_mw,61.1571
+crux_ebc_eco1-func,setup_slack_ns,0.039558
+crux_ebc_eco1-func,synth_cells,56423
+crux_ebc_eco1-func,timed_endpoints,47158
+crux_ebc_eco1-func,wire_length_um,363367
+crux_ebc_eco1-shift,bench_block_cycles,5025
+crux_ebc_eco1-shift,bench_busy_from_ns,1217
+crux_ebc_eco1-shift,bench_busy_to_ns,18305
+crux_ebc_eco1-shift,bench_lanes,3
+crux_ebc_eco1-shift,bench_samples_per_kcycle,650
+crux_ebc_eco1-shift,bench_shift_from_ns,325
+crux_ebc_eco1-shift,bench_shift_to_ns,2325
+crux_ebc_eco1-shift,cell_area_um2,9325.09
+crux_ebc_eco1-shift,core_area_um2,24687.6
+crux_ebc_eco1-shift,die_area_um2,25389.6
+crux_ebc_eco1-shift,excepted_endpoints,550
+crux_ebc_eco1-shift,exceptions,12
+crux_ebc_eco1-shift,hold_slack_ns,0.016441
+crux_ebc_eco1-shift,lane_samples_per_kcycle,216.667
+crux_ebc_eco1-shift,max_delays_ns,1.176
+crux_ebc_eco1-shift,period_ns,1.176
+crux_ebc_eco1-shift,power_mw,36.0046
+crux_ebc_eco1-shift,setup_slack_ns,0.039558
+crux_ebc_eco1-shift,synth_cells,56423
+crux_ebc_eco1-shift,timed_endpoints,47158
+crux_ebc_eco1-shift,wire_length_um,363367
