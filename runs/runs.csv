@@ -8,3 +8,4 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-20,26faaba (clean checkout; RTL 1340ba7),signoff,+73.3,0,+0.6,0,0,9233,run 6: release run of make signoff; 28 checks passed in each variant and record failed against the rows committed at that commit; figures equal to run 5
 2026-12-20,202af28 (RTL 8ca1393),signoff,+78.6,0,+16.4,0,0,9279.5,"run 7: hold ECO in both modes, macro clocks to their lane, side pins on the open spans, third byte-out removed; func SIGNOFF PASS; shift failed exceptions alone (reason two lines above the reset exceptions, mended in 8115fa2); drop VDD 1.23% and VSS 1.47% functional, 0.74% and 0.73% shift"
 2026-12-20,fef3623 (clean checkout; release 1.0),signoff,+78.6,0,+16.4,0,0,9279.4,"run 8: release run of make signoff with --release; SIGNOFF PASS for both variants (29 passed each, record included); drop VDD 1.23% and VSS 1.47% functional, 0.74% and 0.73% shift; hand-off views and view check pass"
+2026-12-20,a4fd3c1 (working build; ECO on release 1.0's final database),signoff,+39.6,0,+16.4,0,0,9325.1,"run 9: release 1.1 ECO (BYTES_OUT); adder -182 ps mended by sizing and SLVT; stitch kept release 1.0's delay cells on links; hold repaired only under the margin; escaped names for parasitics; SIGNOFF PASS for both ECO variants with --record; 307 cells added, none moved or removed, 491 nets routed again"
