@@ -3,9 +3,14 @@ Integration notes
 
 Crux-EBC is handed over as one hard block, ``crux_ebc``, with three lanes. The
 SoC carries four copies, one for each 2160p30 4:2:0 channel. This page gives
-what chip integration and test need beyond the interface document. Figures
-come from run 8 (``runs/08_release.rst``), the release run of ``make signoff``
-from a clean checkout.
+what chip integration and test need beyond the interface document.
+
+Release 1.1 is release 1.0's routed block with one register more,
+``BYTES_OUT``, added by an ECO. Its pins, outline, macros, power grid, bumps,
+clock roots and port budgets are release 1.0's, so a parent built on release
+1.0's views needs only the new views. Figures come from run 10
+(``runs/10_release.rst``), the release run of ``make signoff`` for both
+levels, and describe release 1.1 unless they name release 1.0.
 
 Outline and pins
 ----------------
@@ -126,6 +131,20 @@ rest of each cycle:
 The block was signed off with every input driven by a BUFx4 and every output
 loaded with 3 fF. A model cannot carry the block's own exceptions: see Views.
 
+Byte counter
+------------
+
+Rate control reads ``BYTES_OUT`` and ``BLOCKS_OUT`` once a frame, over the
+ring, and takes the differences from the last frame's values. Both count a
+segment or block when its last word leaves its lane, so they agree about every
+block whichever is read first, and each read holds every segment that left
+its lane three or more ``clk`` cycles before the request reached the core. The
+byte count wraps after about 0.63 s at the port's peak rate, about 19 frames
+at 30 frames per second, so one wrap at most lies between two reads and a
+difference modulo 2^32 is always right. ``CONTROL.clear`` clears both, with the
+rule of the interface document for a segment that ends in the cycles of the
+write.
+
 Resets
 ------
 
@@ -161,8 +180,10 @@ their group.
 Views
 -----
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final
-database of the layout flow. Nothing in the folder is committed.
+``make eco-handoff`` writes the views below into
+``build/crux_ebc_eco1/handoff/`` from the ECO's final database, and ``make
+handoff`` writes release 1.0's into ``build/handoff/`` from the final database
+of the layout flow. Nothing in either folder is committed.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +241,9 @@ under the same exceptions, and its model has plain setup and hold arcs against
 ``ring_clk``. ``work/`` keeps the log and run time of each
 session and the constraints as each model read them.
 
-``make check-views`` holds the views to each other. Every signal pin of the
+``make check-views`` and ``make eco-check-views`` hold the views to each
+other, and the second also holds every pin of the ECO's abstract to release
+1.0's final DEF (name, layer, shape and order). Every signal pin of the
 abstract is compared with the DEF (layer, edge and position) and with the port
 table (order and edge), and every layer that the DEF has wires on must be
 obstructed. Each mode and corner is then timed in OpenSTA on the netlist and
@@ -244,6 +267,10 @@ period. Chains ``8g`` to ``8g+7`` belong to group ``g`` and shift on its clock
 (``scan_clk0`` for group 0, and so on). They enter on ``scan_in`` on the west
 edge and leave on ``scan_out`` on the east edge. The flops have only an
 inverting output, so each chain inverts once for every flop.
+
+Chains 0 to 23 are 352 or 353 flops long, as in release 1.0. The ECO put its
+66 new flops into group 3's chains 24 to 31, which are 360 or 361 flops long,
+so a load takes 361 shift cycles.
 
 The scan description of the hand-off, ``crux_ebc_scan.json``, is traced from the
 final netlist. Each flop's ``QN`` is followed through buffers and inverters to
@@ -276,36 +303,42 @@ at the workload's own power, which is the same limit.
 .. list-table::
    :header-rows: 1
 
-   * - Workload (run 8)
+   * - Workload (run 10)
      - Power (mW): total, SRAMs, cells
      - VDD drop, worst place
      - VSS drop, worst place
    * - functional peak, 850 MHz, bench run ``dense``
-     - 61.1, 45.2, 15.9
+     - 61.2, 45.2, 16.0
      - 1.23% (8.6 mV), lane 0 SRAM of bank 0
      - 1.47% (10.3 mV), lane 2 plane file
    * - scan shift, 200 MHz, random fill
-     - 35.9, 24.1, 11.8
+     - 36.0, 24.1, 11.9
      - 0.74% (5.2 mV), lane 0 SRAM of bank 0
      - 0.73% (5.1 mV), lane 2 plane file
+
+The ECO's 307 cells add 0.07 mW to the functional peak and 0.1 mW to shift
+against release 1.0 (61.1 and 35.9 mW in run 8), and leave the drop within
+0.01 points.
 
 The SRAM power is an estimate on both counts: each SRAM's own Liberty view
 (28.7 mW for the nine in the functional peak, 7.6 mW in shift) and the specification's 2.0 mW
 for each 256x64 SRAM and 1.5 mW for each 128x64 file (16.5 mW), added on top.
 The SRAMs also have typical views only, so every drop figure rests on these
 estimates. The maps show the worst drop in each 1 um square of the die, with
-full scale at the 2.4% bar (16.8 mV). The macros are black.
+full scale at the 2.4% bar (16.8 mV), and each carries its scale in mV and in
+percent of the 0.7 V supply. The macros are black, and the white squares are
+the rail's bumps, the feed points of sign-off's static analysis.
 
 .. list-table::
 
    * - .. image:: ir_func_VDD.png
      - .. image:: ir_func_VSS.png
-   * - functional peak, VDD (run 8)
-     - functional peak, VSS (run 8)
+   * - functional peak, VDD (run 10)
+     - functional peak, VSS (run 10)
    * - .. image:: ir_shift_VDD.png
      - .. image:: ir_shift_VSS.png
-   * - scan shift, VDD (run 8)
-     - scan shift, VSS (run 8)
+   * - scan shift, VDD (run 10)
+     - scan shift, VSS (run 10)
 
 What the block assumes of its neighbours
 ----------------------------------------

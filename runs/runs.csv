@@ -9,3 +9,4 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-20,202af28 (RTL 8ca1393),signoff,+78.6,0,+16.4,0,0,9279.5,"run 7: hold ECO in both modes, macro clocks to their lane, side pins on the open spans, third byte-out removed; func SIGNOFF PASS; shift failed exceptions alone (reason two lines above the reset exceptions, mended in 8115fa2); drop VDD 1.23% and VSS 1.47% functional, 0.74% and 0.73% shift"
 2026-12-20,fef3623 (clean checkout; release 1.0),signoff,+78.6,0,+16.4,0,0,9279.4,"run 8: release run of make signoff with --release; SIGNOFF PASS for both variants (29 passed each, record included); drop VDD 1.23% and VSS 1.47% functional, 0.74% and 0.73% shift; hand-off views and view check pass"
 2026-12-20,a4fd3c1 (working build; ECO on release 1.0's final database),signoff,+39.6,0,+16.4,0,0,9325.1,"run 9: release 1.1 ECO (BYTES_OUT); adder -182 ps mended by sizing and SLVT; stitch kept release 1.0's delay cells on links; hold repaired only under the margin; escaped names for parasitics; SIGNOFF PASS for both ECO variants with --record; 307 cells added, none moved or removed, 491 nets routed again"
+2026-12-20,a4fd3c1 (clean clone; release 1.1; release 1.0's level signed off in it at 78526a5),signoff,+39.6,0,+16.4,0,0,9325.1,"run 10: release run of make signoff with --release for both levels; SIGNOFF PASS for crux_ebc-func, crux_ebc-shift (29 passed each), crux_ebc_eco1-func and crux_ebc_eco1-shift (30 passed each, record included); ECO final DEF identical to run 9; flush, reset check and targets pass on both final netlists; ECO hand-off views and view check pass"
