@@ -18,6 +18,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* ICG* H
 LAYOUT_TOOL = laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 LAYOUT_VERSION = $(LAYOUT_TOOL) -version
+# Routed hold repair of release 1.0's hold stage, a command of laypnr's own
+export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
 
 # eqcheck, with the reference written by gatesyn
 EQUIV_TOOL = eqcheck
