@@ -538,15 +538,7 @@ foreach entry $by_band {
   dict set shares [lindex $entry 0] [expr {$target - [lindex $entry 2]}]
 }
 
-set new_rows {}
 set next 0
-foreach row $chain_rows {
-  set chain [lindex $row 0]
-  if {![dict exists $shares $chain]} {
-    lappend new_rows $row
-    continue
-  }
-}
 set inserted {}
 foreach entry $by_band {
   set chain [lindex $entry 0]
