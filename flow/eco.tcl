@@ -38,10 +38,38 @@ proc report_scenes {when} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_scenes before
 
-repair_routed_timing -hold_margin $hold_margin -setup_margin 0 \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
-    -droute_end_iter $route_end_iteration]
+if {$routed_repair_hook ne ""} {
+  source $routed_repair_hook
+} else {
+  # Repair in every scene, then route the changed nets again. Cells that were there
+  # before keep their places, so only new and resized cells are legalized.
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} continue
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement $detail_max_displacement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added by the repair"
+  global_route -end_incremental -verbose
+
+  detailed_route -output_drc $build/eco_drc.rpt \
+    -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
 check_placement
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -41,20 +41,66 @@ if {$site_master eq "NULL"} {
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $width_to_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+# Release 1.0's outline, or a new one from the netlist
+proc read_outline {def_file} {
+  set die {}
+  set rows {}
+  set pins {}
+  set name ""
+  set stream [open $def_file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)} $line -> x y count step]} {
+      lappend rows [list $x $y [expr {$x + $count * $step}]]
+    } elseif {[regexp {^\s+- (\S+) \+ NET \S+ (\+ SPECIAL )?} $line -> pin special]} {
+      set name [expr {$special eq "" ? $pin : ""}]
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      dict set pins $name shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$name ne "" && [regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)} $line -> status x y]} {
+      lassign [dict get $pins $name shape] layer x0 y0 x1 y1
+      dict set pins $name box [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+    }
+  }
+  close $stream
+  return [list $die $rows $pins]
+}
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+if {$outline_def ne ""} {
+  lassign [read_outline $outline_def] die_box rows reference_pins
+  set row_height_dbu [$site_master getHeight]
+  set core_box [list [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]] \
+    [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]] \
+    [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]] \
+    [expr {[tcl::mathfunc::max {*}[lmap row $rows { lindex $row 1 }]] + $row_height_dbu}]]
+  lassign [lmap value $die_box { expr {$value / double($dbu)} }] die_x0 die_y0 die_x1 die_y1
+  set die_width [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  lassign [lmap value $core_box { expr {$value / double($dbu)} }] core_x0 core_y0 core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  puts [format "floorplan: outline of %s, core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%% (cells %.1f um2, macros %.1f um2)" \
+    $outline_def $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
+  initialize_floorplan -site $site \
+    -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_height [expr {sqrt($core_area / $width_to_height)}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set core_width [expr {$core_area / $core_height}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+}
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -231,6 +277,25 @@ foreach north $ft_in south $ft_out {
   place_pin -pin_name $north -layer $edge_pin_layer -location [list $x $die_top] -force_to_die_boundary
   place_pin -pin_name $south -layer $edge_pin_layer -location [list $x 0.0] -force_to_die_boundary
   set x [expr {$x + $feedthrough_pin_pitch}]
+}
+
+# A kept outline keeps its pins exactly.
+if {$outline_def ne ""} {
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    set name [$bterm getName]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![dict exists $reference_pins $name] || [dict get $reference_pins $name box] ne $shape} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved] || [dict size $reference_pins] != [llength [$block getBTerms]]} {
+    error "floorplan: [llength $moved] pins differ from $outline_def, such as [lindex $moved 0]"
+  }
+  puts "floorplan: [dict size $reference_pins] pins equal to those of $outline_def"
 }
 
 # Taps

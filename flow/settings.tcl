@@ -32,6 +32,8 @@ set centre_band_min 60.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_macro_halo 1.0
+# A grade that keeps another level's outline takes die, core, rows and pins from its DEF.
+set outline_def ""
 
 # Routing layers
 # Signals stay on M1 to M7. M8 and M9 carry power only.
@@ -88,6 +90,11 @@ set setup_margin 10
 set hold_margin 15
 set hold_buffer_share 30
 
+# Hold stage on the routed block
+# A routed repair of the layout tool, where tools/ gives one, else OpenROAD's repair with
+# an incremental route.
+set routed_repair_hook [expr {[info exists ::env(ROUTED_REPAIR_HOOK)] ? $::env(ROUTED_REPAIR_HOOK) : ""}]
+
 # Routing
 # M2 and M3 carry most local wiring, so the global router keeps a share of them back
 # for pin access.
@@ -106,6 +113,11 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set layer_map $platform/KLayout/asap7.lyt
+
+# Settings of a speed grade, which override those above
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}
 
 # Stage files
 set floorplan_db $build/1_floorplan.odb
