@@ -53,6 +53,12 @@ export SLOW_LIBS := $(CELL_LIBS)
 export FAST_LIBS := $(FAST_CELL_LIBS)
 export SDC := $(FUNC_SDC)
 export FUNC_SDC SHIFT_SDC
+# Constraints of the level's modes are constraints/$(SDC_PREFIX)_MODE.sdc.
+SDC_PREFIX ?= $(DESIGN)
+# A speed grade's layout settings and the DEF whose outline it keeps
+FLOW_GRADE ?=
+GRADE_OUTLINE_DEF ?=
+export FLOW_GRADE GRADE_OUTLINE_DEF
 
 .PHONY: all synth floorplan place cts global-route route final gds clock-report signoff ci-flow equivalence early check-floorplan timing versions clean FORCE
 all: place
@@ -91,13 +97,13 @@ LAYOUT_CPUS ?= 0-7
 LAYOUT_WORDS = $(LANES) $(THREADS) $(DONT_USE) $(CELL_LIBS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(PLATFORM_DIR)
 define layout_stage
 $(LAYOUT_DIR)/$(1).sum: $(3) FORCE
-	@$$(call refresh_sum,$(3) flow/settings.tcl flow/$(2).tcl $(FLOW_SDC),$(LAYOUT_WORDS))
+	@$$(call refresh_sum,$(3) flow/settings.tcl flow/$(2).tcl $(FLOW_SDC) $(FLOW_GRADE),$(LAYOUT_WORDS))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sum
 	$$(call timed,layout,$(2),taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) flow/$(2).tcl,$(LAYOUT_DIR)/$(2).log)
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST) $(GRADE_OUTLINE_DEF)))
 $(eval $(call layout_stage,2_grid,grid,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan_swap.odb))
@@ -107,7 +113,7 @@ $(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.
 $(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb))
 $(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.odb))
-$(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTED_REPAIR_HOOK)))
 $(eval $(call layout_stage,12_final,final,$(LAYOUT_DIR)/11_eco.odb))
 
 floorplan: $(LAYOUT_DIR)/2_grid.odb
@@ -203,7 +209,7 @@ PORT_REPORT ?= $(LAYOUT_DIR)/port_timing.txt
 port-timing:
 	@rm -f $(PORT_REPORT)
 	@for mode in func shift; do for corner in slow fast; do \
-	  REPORT_DB=$(PORT_DB) REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  REPORT_DB=$(PORT_DB) REPORT_SDC=constraints/$(SDC_PREFIX)_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
 	    REPORT_EXTRACT=$(PORT_EXTRACT) $(LAYOUT_RUN) scripts/port_timing.tcl > $(PORT_REPORT).log 2>&1 \
 	    || { tail -20 $(PORT_REPORT).log; exit 1; }; \
 	  grep "^port timing" $(PORT_REPORT).log | tee -a $(PORT_REPORT); \
@@ -213,8 +219,8 @@ port-timing:
 TIMING_MODES := flow func shift
 timing: $(foreach mode,$(TIMING_MODES),$(LAYOUT_DIR)/timing_$(mode).txt)
 
-$(LAYOUT_DIR)/timing_%.txt: $(LAYOUT_DIR)/6_detail_place.odb constraints/crux_ebc_%.sdc flow/timing.tcl
-	@REPORT_DB=$< REPORT_SDC=constraints/crux_ebc_$*.sdc REPORT_FILE=$@ $(LAYOUT_RUN) flow/timing.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1 \
+$(LAYOUT_DIR)/timing_%.txt: $(LAYOUT_DIR)/6_detail_place.odb constraints/$(SDC_PREFIX)_%.sdc flow/timing.tcl
+	@REPORT_DB=$< REPORT_SDC=constraints/$(SDC_PREFIX)_$*.sdc REPORT_FILE=$@ $(LAYOUT_RUN) flow/timing.tcl > $(LAYOUT_DIR)/timing_$*.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/timing_$*.log; exit 1)
 	@grep "^timing " $(LAYOUT_DIR)/timing_$*.log
 
@@ -246,10 +252,12 @@ early: $(CI_DB)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
 
 # Floorplan and scan targets on the placed design and the layout settings
+# A grade that keeps another level's outline is held to it, as CHECK_OUTLINE_DEF names it.
+CHECK_OUTLINE_DEF ?=
 check-floorplan: $(LAYOUT_DIR)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/6_detail_place.def \
 	  --settings flow/settings.tcl --chains $(LAYOUT_DIR)/scan_chains.txt \
-	  --lef $(TECH_LEF) $(CELL_LEFS)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(if $(CHECK_OUTLINE_DEF),--outline-def $(CHECK_OUTLINE_DEF))
 
 versions:
 	@$(SYNTH_VERSION); $(LAYOUT_VERSION); $(EQUIV_VERSION); $(SIM_VERSION)
@@ -462,3 +470,93 @@ $(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff.sum
 eco-reset-xcheck:
 	SIM="$(SIM_RUN)" WORK=$(ECO_DIR)/reset_xcheck_final sh scripts/reset_xcheck.sh rtl/crux_ebc_pkg.sv $(ECO_LAYOUT_DIR)/final.v \
 	  $(wildcard $(ECO_DIR)/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+# Release 1.2: the 1 GHz speed grade, a new implementation of release 1.1's RTL with its
+# own scan-group patch, in release 1.0's outline and pins. It runs the flow above in its
+# own build folder with its own constraints and settings.
+GRADE := crux_ebc_1ghz
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO_PATCHES) grade/scan_groups.patch
+GRADE_RTL_FILES = $(GRADE_SRC)/rtl/crux_ebc_pkg.sv $(filter-out $(GRADE_SRC)/rtl/crux_ebc_pkg.sv $(GRADE_SRC)/rtl/crux_ebc.sv,$(sort $(wildcard $(GRADE_SRC)/rtl/ebc_*.sv))) $(GRADE_SRC)/rtl/crux_ebc.sv
+GRADE_LAYOUT_DIR := $(GRADE_DIR)/layout
+GRADE_OUTLINE := $(LAYOUT_DIR)/12_final.def
+GRADE_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT_DIR) \
+  EQUIV_DIR=$(GRADE_DIR)/equivalence HANDOFF_DIR=$(GRADE_DIR)/handoff SDC_PREFIX=$(GRADE) \
+  FUNC_SDC=constraints/$(GRADE)_func.sdc SHIFT_SDC=constraints/$(GRADE)_shift.sdc FLOW_SDC=constraints/$(GRADE)_flow.sdc \
+  RTL_FILES="$(GRADE_RTL_FILES)" FLOW_GRADE=flow/$(GRADE).tcl GRADE_OUTLINE_DEF=$(GRADE_OUTLINE)
+
+.PHONY: grade-source grade-synth grade-place grade grade-make
+grade-source: $(GRADE_SRC)/patched.sum
+
+$(GRADE_SRC)/inputs.sum: FORCE
+	@$(call refresh_sum,$(GRADE_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(GRADE_PATCHES))
+
+$(GRADE_SRC)/patched.sum: $(GRADE_SRC)/inputs.sum
+	@rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_SRC)/model $(GRADE_SRC)/tests
+	@mkdir -p $(GRADE_SRC)/tests && cp -r rtl tb model $(GRADE_SRC)/ && cp -r tests/unit $(GRADE_SRC)/tests/
+	@for patch in $(GRADE_PATCHES); do patch -s -d $(GRADE_SRC) -p1 -i $(CURDIR)/$$patch || exit 1; done
+	@echo "grade: $(GRADE_PATCHES) applied in $(GRADE_SRC)"
+	@cp $< $@
+
+grade-synth: grade-source
+	@$(GRADE_MAKE) synth
+
+# The floorplan reads release 1.0's final DEF, so release 1.0 is routed first.
+grade-place: grade-synth $(LAYOUT_DIR)/12_final.odb
+	@$(GRADE_MAKE) place
+
+grade: grade-synth $(LAYOUT_DIR)/12_final.odb
+	@$(GRADE_MAKE) gds clock-report
+
+# Any target of the flow in the grade's folders, as in make grade-make TARGET=port-timing
+grade-make: grade-source
+	@$(GRADE_MAKE) $(TARGET)
+
+# Clock report, flush, checks and views of the grade's final database
+.PHONY: grade-check-floorplan grade-reset-xcheck grade-rated-bench grade-handoff grade-check-views
+GRADE_UTILIZATION := 0.523
+
+grade-check-floorplan: grade-source
+	@$(GRADE_MAKE) check-floorplan CHECK_OUTLINE_DEF=$(GRADE_OUTLINE)
+
+grade-reset-xcheck:
+	SIM="$(SIM_RUN)" WORK=$(GRADE_DIR)/reset_xcheck_final sh scripts/reset_xcheck.sh $(GRADE_SRC)/rtl/crux_ebc_pkg.sv \
+	  $(GRADE_LAYOUT_DIR)/12_final.v $(wildcard $(GRADE_DIR)/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+# The locked bench checks the ring's latency bounds only at the rated 1.176 ns, so the
+# grade's RTL runs the probe bench and its final netlist the ring runs at that period.
+GRADE_RATED_RUNS := +test=ring +test=ring_reset +test=core_reset
+grade-rated-bench: grade-source
+	SIM="$(SIM_RUN)" SRC=$(GRADE_SRC) DESIGN_JSON=grade/design.json WORK=$(GRADE_DIR)/probes sh scripts/bench_probes.sh
+	SIM="$(SIM_RUN)" SRC=$(GRADE_SRC) WORK=$(GRADE_DIR)/bench_netlist PERIOD_NS=1.176 sh scripts/bench_netlist.sh \
+	  $(GRADE_LAYOUT_DIR)/12_final.v $(GRADE_DIR)/scan/models $(GRADE_RATED_RUNS)
+
+GRADE_CONFIG := signoff/$(GRADE).toml
+$(GRADE_LAYOUT_DIR)/signoff.sum: grade $(ECO_LAYOUT_DIR)/final.odb FORCE
+	@$(call refresh_signoff_sum,$(GRADE_CONFIG),$(GRADE),signoff/$(GRADE).limits.toml $(wildcard signoff/pending tb/pending) grade/design.json \
+	  constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc $(GRADE_DIR)/synth/crux_ebc.v $(GRADE_LAYOUT_DIR)/12_final.def \
+	  $(GRADE_LAYOUT_DIR)/$(DESIGN).gds $(GRADE_SRC)/patched.sum $(ECO_LAYOUT_DIR)/final.def $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
+
+signoff: $(GRADE_LAYOUT_DIR)/signoff.done
+
+$(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff.sum
+	@rm -f $@
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(GRADE_LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(GRADE_LAYOUT_DIR)/signoff_func.log)"
+	signoff run $(GRADE_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(GRADE_LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(GRADE_LAYOUT_DIR)/signoff_shift.log)"
+	WORK=$(GRADE_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(GRADE_LAYOUT_DIR)/scan_chains.txt
+	$(MAKE) grade-reset-xcheck
+	$(MAKE) grade-rated-bench
+	$(MAKE) grade-check-floorplan
+	python3 scripts/check_targets.py --netlist $(GRADE_LAYOUT_DIR)/12_final.v --def $(GRADE_LAYOUT_DIR)/1_floorplan.def \
+	  --utilization $(GRADE_UTILIZATION) --outline-def $(GRADE_OUTLINE) --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --report build/signoff/$(GRADE)-func/report.json --report build/signoff/$(GRADE)-shift/report.json
+	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(GRADE_LAYOUT_DIR)/signoff_func.log $(GRADE_LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@touch $@
+
+# Hand-off views of the grade. Its abstract must keep release 1.0's pins.
+grade-handoff: grade
+	@$(GRADE_MAKE) handoff
+
+grade-check-views: grade-source
+	@$(GRADE_MAKE) check-views VIEWS_REFERENCE=$(GRADE_OUTLINE)

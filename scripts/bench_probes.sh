@@ -9,8 +9,11 @@ cd "$(dirname "$0")/.."
 work=${WORK:-build/probes}
 mkdir -p "$work"
 
-printf '%s\n' rtl/crux_ebc_pkg.sv $(ls rtl/ebc_*.sv) rtl/crux_ebc.sv sim/fakeram_256x64.v \
-  sim/fakeregfile_128x64.v sim/kit_cells.v tb/crux_ebc_probes.sv tb/crux_ebc_tb.sv > "$work/files.f"
+# Another level's patched sources and design file, as SRC and DESIGN_JSON give them
+src=${SRC:-.}
+design=${DESIGN_JSON:-design.json}
+printf '%s\n' "$src/rtl/crux_ebc_pkg.sv" $(ls "$src"/rtl/ebc_*.sv) "$src/rtl/crux_ebc.sv" sim/fakeram_256x64.v \
+  sim/fakeregfile_128x64.v sim/kit_cells.v "$src/tb/crux_ebc_probes.sv" "$src/tb/crux_ebc_tb.sv" > "$work/files.f"
 
 bench() {
   log=$1
@@ -20,7 +23,7 @@ bench() {
 }
 
 status=0
-runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 echo "$runs" > "$work/runs.txt"
 while read -r run; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '__')

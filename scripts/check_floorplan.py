@@ -125,6 +125,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--outline-def", help="DEF whose die and core a grade keeps, in place of the "
+                        "outline that the settings size")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -144,10 +146,17 @@ def main():
     core = (um(die[0]) + margin, um(die[1]) + margin, um(die[2]) - margin, um(die[3]) - margin)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     ratio = core_width / core_height
-    if abs(ratio - float(settings["width_to_height"])) > 0.02:
-        failures.append(f"core is {core_width:.2f} x {core_height:.2f} um, ratio {ratio:.3f}, not {settings['width_to_height']}")
-    if abs(float(settings["utilization"]) - 0.52) > 1e-6:
-        failures.append(f"starting utilization in the settings is {settings['utilization']}, not 0.52")
+    if args.outline_def:
+        reference = read_def(args.outline_def)
+        if reference["die"] != die or reference["units"] != units:
+            failures.append(f"die {die} differs from {reference['die']} of {args.outline_def}")
+        else:
+            notes.append(f"die and core equal to those of {args.outline_def}")
+    else:
+        if abs(ratio - float(settings["width_to_height"])) > 0.02:
+            failures.append(f"core is {core_width:.2f} x {core_height:.2f} um, ratio {ratio:.3f}, not {settings['width_to_height']}")
+        if abs(float(settings["utilization"]) - 0.52) > 1e-6:
+            failures.append(f"starting utilization in the settings is {settings['utilization']}, not 0.52")
     cell_area = 0.0
     macro_area = 0.0
     for component in design["components"].values():

@@ -124,6 +124,16 @@ def utilization(def_file, lef_files, synth_netlist=None):
     return (cell_area + macro_area) / (core_width * core_height), cell_area, macro_area, core_width, core_height
 
 
+# Die and core, the core as the box around the rows and macros
+def outline(def_file, lef_files):
+    text = read_text(def_file)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        raise Unreadable(f"no DIEAREA in {def_file}")
+    _, _, _, core_width, core_height = utilization(def_file, lef_files)
+    return tuple(int(value) / 1000 for value in die.groups()) + (round(core_width, 3), round(core_height, 3))
+
+
 # Static IR drop
 def ir_drops(report_file):
     try:
@@ -159,6 +169,9 @@ def main():
     parser.add_argument("--synth-netlist", help="synthesized netlist whose cells replace those of the DEF, "
                         "for a level without a floorplan of its own")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--utilization", type=float, default=STARTING_UTILIZATION,
+                        help="starting utilization that the specification states for the level")
+    parser.add_argument("--outline-def", help="DEF whose die and core the level keeps")
     parser.add_argument("--report", action="append", default=[],
                         help="sign-off report.json of a workload, for the static IR drop; may be repeated")
     args = parser.parse_args()
@@ -179,12 +192,20 @@ def main():
     try:
         used, cell_area, macro_area, width, height = utilization(args.def_file, args.lef, args.synth_netlist)
         source = f"cells of {args.synth_netlist} on {args.def_file}" if args.synth_netlist else args.def_file
-        judge("starting_utilization", abs(used - STARTING_UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"{100 * used:.1f}% ({100 * STARTING_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points), "
+        judge("starting_utilization", abs(used - args.utilization) <= UTILIZATION_TOLERANCE,
+              f"{100 * used:.1f}% ({100 * args.utilization:.1f}% within {100 * UTILIZATION_TOLERANCE:.1f} points), "
               f"cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 in a core of {width:.2f} x {height:.2f} um, "
               f"{source}")
     except Unreadable as error:
         judge("starting_utilization", False, str(error))
+
+    if args.outline_def:
+        try:
+            kept = outline(args.outline_def, args.lef)
+            built = outline(args.def_file, args.lef)
+            judge("outline", kept == built, f"die and core {built} um against {kept} um of {args.outline_def}")
+        except Unreadable as error:
+            judge("outline", False, str(error))
 
     for report_file in args.report:
         try:

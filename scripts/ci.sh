@@ -45,6 +45,13 @@ step eco-synth make eco-synth
 step eco-function signoff run signoff/crux_ebc_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/eco-function"
 step eco-early signoff run signoff/crux_ebc_eco1.toml --early build/crux_ebc_eco1/synth/crux_ebc.v
 
+# Release 1.2 grade: its patched sources and synthesis at 1 GHz, the bench at its period, and
+# early sign-off of its synthesized netlist. Coverage and mutants of its RTL are release
+# 1.1's above but for the feedthrough's group split, and run in its sign-off.
+step grade-synth make grade-synth
+step grade-function signoff run signoff/crux_ebc_1ghz.toml --only lock,design,bench --out "$out/grade-function"
+step grade-early signoff run signoff/crux_ebc_1ghz.toml --early build/crux_ebc_1ghz/synth/crux_ebc.v
+
 # Layout through global placement, its checks, equivalence, early sign-off
 step layout make ci-flow
 step equivalence make equivalence
