@@ -187,8 +187,9 @@ $(CLOCK_REPORT): $(LAYOUT_DIR)/12_final.odb scripts/flow_clock_report.tcl
 .PHONY: layout-image ir-maps
 # The picture shows the ECO level's routed block unless IMAGE_DEF names another DEF.
 IMAGE_DEF ?= $(ECO_LAYOUT_DIR)/final.def
+IMAGE_FILE ?= doc/layout.png
 layout-image:
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/flow_layout_image.tcl > $(LAYOUT_DIR)/layout_image.log 2>&1 || (tail -20 $(LAYOUT_DIR)/layout_image.log; exit 1)
 
 # The maps come from the last sign-off run of the ECO level unless IR_LEVEL names another.
@@ -532,6 +533,9 @@ grade-rated-bench: grade-source
 	SIM="$(SIM_RUN)" SRC=$(GRADE_SRC) WORK=$(GRADE_DIR)/bench_netlist PERIOD_NS=1.176 sh scripts/bench_netlist.sh \
 	  $(GRADE_LAYOUT_DIR)/12_final.v $(GRADE_DIR)/scan/models $(GRADE_RATED_RUNS)
 
+# The grade's own flow runs in a sub-make whose LAYOUT_DIR is the grade's, which must not
+# see the grade's sign-off rules as those of its own level.
+ifneq ($(LAYOUT_DIR),$(GRADE_LAYOUT_DIR))
 GRADE_CONFIG := signoff/$(GRADE).toml
 $(GRADE_LAYOUT_DIR)/signoff.sum: grade $(ECO_LAYOUT_DIR)/final.odb FORCE
 	@$(call refresh_signoff_sum,$(GRADE_CONFIG),$(GRADE),signoff/$(GRADE).limits.toml $(wildcard signoff/pending tb/pending) grade/design.json \
@@ -553,6 +557,7 @@ $(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff.sum
 	  --report build/signoff/$(GRADE)-func/report.json --report build/signoff/$(GRADE)-shift/report.json
 	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(GRADE_LAYOUT_DIR)/signoff_func.log $(GRADE_LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
 	@touch $@
+endif
 
 # Hand-off views of the grade. Its abstract must keep release 1.0's pins.
 grade-handoff: grade
