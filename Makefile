@@ -565,3 +565,12 @@ grade-handoff: grade
 
 grade-check-views: grade-source
 	@$(GRADE_MAKE) check-views VIEWS_REFERENCE=$(GRADE_OUTLINE)
+
+# Worst setup slack at SS by path class on a routed database, as in
+# make path-classes CLASS_DB=build/crux_ebc_1ghz/layout/12_final.odb CLASS_SDC=constraints/crux_ebc_1ghz_func.sdc
+.PHONY: path-classes
+path-classes:
+	@REPORT_DB=$(CLASS_DB) REPORT_SDC=$(CLASS_SDC) REPORT_LABEL="$(notdir $(CLASS_DB)) $(notdir $(CLASS_SDC))" \
+	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) scripts/path_classes.tcl > build/path_classes.log 2>&1 \
+	  || { tail -20 build/path_classes.log; exit 1; }
+	@grep "^path classes" build/path_classes.log

@@ -26,7 +26,7 @@ foreach {loop cells} {
 } {
   set ends [get_cells -quiet $cells]
   if {![llength $ends]} continue
-  set path [lindex [find_timing_paths -path_delay max -to $ends -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -to $ends -sort_by_slack -group_path_count 1] 0]
   puts [format "timing %s: %s slack %.1f ps" $mode $loop [sta::time_sta_ui [$path slack]]]
   set handle [open $report a]
   puts $handle "\n$loop"
