@@ -41,6 +41,48 @@ crux_ebc-shift,setup_slack_ns,0.078622
 crux_ebc-shift,synth_cells,56028
 crux_ebc-shift,timed_endpoints,46892
 crux_ebc-shift,wire_length_um,357009
+crux_ebc_1ghz-func,bench_block_cycles,5025
+crux_ebc_1ghz-func,bench_busy_from_ns,1082
+crux_ebc_1ghz-func,bench_busy_to_ns,15613
+crux_ebc_1ghz-func,bench_lanes,3
+crux_ebc_1ghz-func,bench_samples_per_kcycle,650
+crux_ebc_1ghz-func,bench_shift_from_ns,325
+crux_ebc_1ghz-func,bench_shift_to_ns,2325
+crux_ebc_1ghz-func,cell_area_um2,9398.66
+crux_ebc_1ghz-func,core_area_um2,24687.6
+crux_ebc_1ghz-func,die_area_um2,25389.6
+crux_ebc_1ghz-func,excepted_endpoints,538
+crux_ebc_1ghz-func,exceptions,12
+crux_ebc_1ghz-func,hold_slack_ns,0.016101
+crux_ebc_1ghz-func,lane_samples_per_kcycle,216.667
+crux_ebc_1ghz-func,max_delays_ns,1
+crux_ebc_1ghz-func,period_ns,1
+crux_ebc_1ghz-func,power_mw,71.6748
+crux_ebc_1ghz-func,setup_slack_ns,0.037203
+crux_ebc_1ghz-func,synth_cells,56973
+crux_ebc_1ghz-func,timed_endpoints,47158
+crux_ebc_1ghz-func,wire_length_um,361832
+crux_ebc_1ghz-shift,bench_block_cycles,5025
+crux_ebc_1ghz-shift,bench_busy_from_ns,1082
+crux_ebc_1ghz-shift,bench_busy_to_ns,15613
+crux_ebc_1ghz-shift,bench_lanes,3
+crux_ebc_1ghz-shift,bench_samples_per_kcycle,650
+crux_ebc_1ghz-shift,bench_shift_from_ns,325
+crux_ebc_1ghz-shift,bench_shift_to_ns,2325
+crux_ebc_1ghz-shift,cell_area_um2,9398.66
+crux_ebc_1ghz-shift,core_area_um2,24687.6
+crux_ebc_1ghz-shift,die_area_um2,25389.6
+crux_ebc_1ghz-shift,excepted_endpoints,538
+crux_ebc_1ghz-shift,exceptions,12
+crux_ebc_1ghz-shift,hold_slack_ns,0.016101
+crux_ebc_1ghz-shift,lane_samples_per_kcycle,216.667
+crux_ebc_1ghz-shift,max_delays_ns,1
+crux_ebc_1ghz-shift,period_ns,1
+crux_ebc_1ghz-shift,power_mw,38.9373
+crux_ebc_1ghz-shift,setup_slack_ns,0.037203
+crux_ebc_1ghz-shift,synth_cells,56973
+crux_ebc_1ghz-shift,timed_endpoints,47158
+crux_ebc_1ghz-shift,wire_length_um,361832
 crux_ebc_eco1-func,bench_block_cycles,5025
 crux_ebc_eco1-func,bench_busy_from_ns,1217
 crux_ebc_eco1-func,bench_busy_to_ns,18305

@@ -53,8 +53,9 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL ties scan_out low and reads no scan_in"
 
 # Port budgets that the specification leaves to the implementation: the scan ports in
-# functional mode and the functional ports in shift mode, where the tester holds them,
-# keep the budgets of their edge, so that every port stays timed in every mode.
+# functional mode keep the grade's budgets of their edge, and the functional ports in
+# shift mode, where the tester holds them, keep release 1.0's, since the shift clocks
+# did not change. Every port stays timed in every mode.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
