@@ -213,3 +213,99 @@ each, the refusal of writes and of 0x17 and above, the 32-bit read through the
 ring, timing from stage to stage across the die, equivalence by register name
 with scan held off, the chain balance and a keep list of ports, pins, pin
 order and outline.
+
+Release 1.2 change
+------------------
+
+The 1 GHz grade was reviewed in the same way by a reviewer given the
+requirements, the grade's plan, the block's limits and the project's
+documents, constraints and flow settings. The specification's section on
+release 1.2 carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The flow sizes the core from the netlist at 52%, so the grade cannot
+       keep the outline. Release 1.1's synthesis alone (7,814 um2 of cells
+       and 5,056 um2 of macros) gives a core of 198.882 x 124.470 um and a
+       die 201.042 um wide against 200.502 um. The frozen outline and pins
+       fail before any speed-up, and a netlist 5% larger gives a die of
+       26,220 um2 against the 25,479 um2 goal.
+     - serious
+     - The floorplan takes the die, core, rows and pins from release 1.0's
+       final layout. The starting utilization is measured on that core and
+       stated once in the specification. The floorplan check holds the grade
+       to the fixed outline in place of the 52% setting.
+     - The ``[frozen]`` check of outline, pins and pin order in both grade
+       variants. The die-area goal. The floorplan check of the grade and its
+       global-route overflow.
+   * - S2
+     - Chains within one flop of each other need flops moved between scan
+       groups, and a flop's group is set in the RTL. The 11,337 flops on 32
+       chains allow at most 2,840 in a group of eight chains, but group 3
+       holds 2,882 since release 1.1. Stitching never moves a flop to another
+       group, so it leaves chains of 352 to 361 flops and the chain check
+       fails.
+     - serious
+     - The grade's own RTL patch, on top of release 1.1's, moves 24
+       feedthrough bits out of group 3, eight to each other group. The groups
+       hold 2,833 to 2,837 flops and every chain 354 or 355. The function is
+       unchanged and the shift constraints follow the groups.
+     - Floorplan and scan check (chain lengths). Staggered-shift flush of all
+       32 chains on the grade's final netlist. Equivalence.
+   * - S3
+     - Reusing release 1.0's hold stage puts a command that only our layout
+       tool has into the grade's flow. With OpenROAD in its place the grade's
+       hold stage stops on an unknown command, and the layout scripts must
+       keep to OpenROAD's commands.
+     - serious
+     - The grade's hold ECO uses OpenROAD's commands only, as release 1.1's
+       repair stage does. Release 1.0's call moves into a hook under
+       ``tools/``.
+     - The grade's hold ECO log (``flow/eco.tcl`` with OpenROAD's commands
+       only). Release 1.0's final DEF compared before and after the move.
+   * - S4
+     - The scaled SRAM power also applies in shift, where the clock did not
+       change. The grade's limits hold one figure per macro, so in shift the
+       nine SRAMs count 19.4 mW in place of 16.5 mW, shift power is about
+       39 mW and its drop about 0.80%, not near 36 mW.
+     - minor
+     - The specification states 39 mW and 0.80% and calls the scaled
+       figures a conservative bound in shift.
+     - Sign-off power and drop of ``crux_ebc_1ghz-shift``.
+   * - S5
+     - Checks that the testbench applies only at 1.176 ns cannot run in the
+       grade's sign-off bench, which runs every bench run at the grade's
+       period. The ring latency bounds are checked only at the rated period,
+       and the four-state reset check's clock is fixed at 1.176 ns.
+     - minor
+     - Both run at 1.176 ns on the grade's RTL and netlist from the
+       project's own scripts, and are listed as not run at 1.000 ns.
+     - The probe build of the bench and the four-state reset check at
+       1.176 ns on the grade's RTL and netlist, listed as not run at
+       1.000 ns.
+   * - S6
+     - Port budgets that keep their share of the period hold only if the
+       parent balances its neighbours to the block's insertion. They count
+       from the mean arrival at the port registers, 264 ps at SS in release
+       1.0. If the parent clocks the packetizer at the pin, its share falls
+       from 326 ps at 850 MHz to 238 ps at 1 GHz.
+     - minor
+     - The grade's integration notes give its insertion and state that the
+       parent balances its neighbours' clocks to it.
+     - Integration notes of the grade. Timing models with insertion in their
+       arcs.
+
+The reviewer also checked, and found sound, the port budgets of 400, 502 and
+451 ps (399.7, 501.7 and 450.7 ps rounded up), 549 ps inside the outline for
+each feedthrough stage, the scaled SRAM figures, the functional power and
+drop, the slack to be found on the byte-out loop and the byte counter's adder,
+the throughput, the SRAM read path, the port-register window against
+sign-off's and the cell ceiling.

@@ -10,7 +10,9 @@ Release 1.1 is release 1.0's routed block with one register more,
 clock roots and port budgets are release 1.0's, so a parent built on release
 1.0's views needs only the new views. Figures come from run 10
 (``runs/10_release.rst``), the release run of ``make signoff`` for both
-levels, and describe release 1.1 unless they name release 1.0.
+levels, and describe release 1.1 unless they name release 1.0. Release 1.2
+adds a 1 GHz grade in the same outline and pins, described in its own section
+below.
 
 Outline and pins
 ----------------
@@ -96,37 +98,59 @@ The models take the clock tree's insertion into their arcs, so the parent
 times its own registers against the block's pins without further latency.
 Capture with the scan clocks is not a mode of this block.
 
-The block's port budgets count from the mean arrival of its clock at the port
-registers, which sit within 24 ps of that mean at SS. The neighbours get the
-rest of each cycle:
+Each core-clock port's cycle is shared between the neighbour and the block.
+The neighbour's share is the input or output delay of the block's
+constraints, and the block's share inside the outline is the period less
+that. Releases 1.0 and 1.1 run ``clk`` at 850 MHz and release 1.2 at 1 GHz,
+where each neighbour keeps its share of the period. The ring budget and the
+scan budget in shift are set against their own clocks and are the same in
+every release.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Inside the block (ps)
+     - 850 MHz, neighbour / block (ps)
+     - 1 GHz, neighbour / block (ps)
      - Hold inside the block
    * - intake (``in_*``)
      - ``clk``
-     - 470
+     - 470 / 706
+     - 400 / 600
      - at least 0 from the neighbour
    * - codestream (``out_*``)
      - ``clk``
-     - 590
+     - 590 / 586
+     - 502 / 498
      - at least 0 from the neighbour
-   * - feedthrough (``ft_in``, ``ft_out``)
+   * - feedthrough (``ft_in``, ``ft_out``), each side
      - ``clk``
-     - 530 on each side
+     - 530 / 646
+     - 451 / 549
      - at least 0 from the neighbour
    * - ring (``ring_*``)
      - ``ring_clk``
-     - 4,000
+     - 4,000 / 6,000
+     - 4,000 / 6,000
      - at least 0 from the neighbour
-   * - scan data (``scan_in``, ``scan_out``)
-     - the group's scan clock in shift, ``clk`` in functional mode
-     - 2,000 in shift, 470 and 590 in functional mode
+   * - scan data in shift (``scan_in``, ``scan_out``)
+     - the group's scan clock
+     - 2,000 / 3,000
+     - 2,000 / 3,000
      - at least 0 from the neighbour
+   * - scan data in functional mode (``scan_in``, ``scan_out``)
+     - ``clk``
+     - as intake and codestream
+     - as intake and codestream
+     - at least 0 from the neighbour
+
+The budgets count from the mean clock arrival at the block's port registers,
+which sit within 24 ps of that mean at SS. The parent must therefore balance
+its neighbours' clocks to that arrival, which is about 264 ps at SS in
+releases 1.0 and 1.1 and 274 ps at SS in release 1.2. A neighbour clocked at
+the block's pin instead loses the insertion from its share. At 1 GHz the
+packetizer would then have 1,000 - (264 + 498) = 238 ps in place of 502 ps.
 
 The block was signed off with every input driven by a BUFx4 and every output
 loaded with 3 fF. A model cannot carry the block's own exceptions: see Views.
@@ -171,11 +195,13 @@ Feedthrough
 The 265-bit video bus from the ingest block to the wavelet engine crosses the
 block in two register stages on ``clk``: ``ft_out`` is ``ft_in`` of two cycles
 before, in every mode and during reset, since the stages have no reset. The
-first stage takes ``ft_in`` with 530 ps inside the block and the second drives
-``ft_out`` with 530 ps inside the block, so each neighbour has 646 ps less
-its own clock skew to the block. In shift the feedthrough flops are in scan
+first stage takes ``ft_in`` and the second drives ``ft_out`` within the
+block's share of the port table, and each neighbour has its own share less
+its clock skew to the block. In shift the feedthrough flops are in scan
 groups 2, 1 and 3 (bits 0 to 66, 67 to 133 and 134 to 264) and shift with
-their group.
+their group. Release 1.2 moves eight bits from group 3 to each other group:
+bits 0 to 7 are in group 0, 8 to 82 in group 2, 83 to 157 in group 1 and 158
+to 264 in group 3.
 
 Views
 -----
@@ -340,13 +366,82 @@ the rail's bumps, the feed points of sign-off's static analysis.
    * - scan shift, VDD (run 10)
      - scan shift, VSS (run 10)
 
+Release 1.2: the 1 GHz grade
+----------------------------
+
+The grade ``crux_ebc_1ghz`` is a drop-in replacement for release 1.1 in the
+SoC's faster part. It has release 1.1's function and cycle counts, and keeps
+the die, core, ports, pins, pin order, M8 and M9 straps and bumps of release
+1.0, so the parent keeps its floorplan and abstract and takes only the
+grade's timing models. Inside the core everything is built anew: synthesis at
+1 GHz, placement, clock tree, chains and routing. Figures come from run 11
+(``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2 grade
+   * - ``clk`` period
+     - 1.176 ns (850 MHz)
+     - 1.000 ns (1 GHz)
+   * - ``clk`` insertion at the port registers, SS / FF
+     - 264 / 159 ps
+     - 274 / 165 ps
+   * - port registers from their mean, SS
+     - 24.4 ps
+     - 15.1 ps
+   * - intake, neighbour / block
+     - 470 / 706 ps
+     - 400 / 600 ps
+   * - codestream, neighbour / block
+     - 590 / 586 ps
+     - 502 / 498 ps
+   * - feedthrough, each side, neighbour / block
+     - 530 / 646 ps
+     - 451 / 549 ps
+   * - functional peak power (bench run ``dense``)
+     - 61.2 mW
+     - 71.7 mW
+   * - drop in the functional peak, VDD and VSS
+     - 1.23% and 1.47%
+     - 1.44% and 1.73%
+   * - scan shift power and drop, VDD and VSS
+     - 36.0 mW, 0.74% and 0.73%
+     - 38.9 mW, 0.83% and 0.80%
+   * - scan chains
+     - 352 to 361 flops
+     - 354 and 355 flops
+
+The parent must balance the neighbours of the grade to its own insertion,
+274 ps at SS, as the port table above says. A neighbour clocked at the
+block's pins loses that insertion from its share, and at 1 GHz the
+packetizer would then keep only 238 ps of its 502 ps. The ring, the register
+map, the resets and the shift clocks are unchanged. The feedthrough's bits 0
+to 7 shift in group 0, 8 to 82 in group 2, 83 to 157 in group 1 and 158 to 264
+in group 3, so a tester program of release 1.1 must take the grade's scan
+description (``crux_ebc_scan.json``).
+
+The SRAM figures of the drop analysis are scaled to the grade's clock, 2.352
+mW for each 256x64 SRAM and 1.764 mW for each 128x64 file. The same figures
+apply in shift, where the clock did not change, so the shift drop is a
+conservative bound.
+
+``make grade-handoff`` writes the grade's views to
+``build/crux_ebc_1ghz/handoff``: database, GDS, DEF, netlist, SPEF, the
+grade's constraints, one timing model per mode and corner, the abstract and
+the scan description. The abstract's pins equal release 1.0's, which ``make
+grade-check-views`` checks against release 1.0's final DEF.
+
 What the block assumes of its neighbours
 ----------------------------------------
 
 - Each input is driven by a cell no weaker than BUFx4 and each output sees at
   most 3 fF outside the block, within the budgets above.
 - ``clk``, ``ring_clk`` and the scan clocks arrive at the block's pins as the
-  models' arcs assume, with the parent balancing its registers to the pins.
+  models' arcs assume, and the neighbours' clocks are balanced to the block's
+  port registers, as in Clocks and timing models.
 - The quantizer and the packetizer keep the valid/ready rules of the
   interface document, and the register ring sends one frame at a time.
 - In functional mode the tester pins are held: ``test_mode`` and ``scan_en``

@@ -616,3 +616,178 @@ The ECO level has no floorplan of its own. Its starting utilization is the
 patched synthesis's standard cells (56,423 cells, 7,814 um2) with the macros
 (5,056 um2) on release 1.0's core of 24,688 um2: 52.1%. The SLVT share and the
 static drop are measured on the ECO's own database.
+
+Release 1.2: 1 GHz speed grade
+------------------------------
+
+Release 1.2 adds a faster grade of the block for the SoC's faster part. The
+level ``crux_ebc_1ghz`` runs ``clk`` at 1.000 ns (1 GHz) at SS, 0.63 V and
+100 C, and is signed off in two variants, ``crux_ebc_1ghz-func`` and
+``crux_ebc_1ghz-shift``. Its function is release 1.1's, ``BYTES_OUT``
+included, and no cycle count changes. The three lanes still code 650 samples
+per 1,000 cycles, which is 650 Msamples/s at 1 GHz against 552.5 Msamples/s
+at 850 MHz. Releases 1.0 and 1.1 stay as they are and keep building.
+
+The grade is a drop-in replacement for release 1.1. It keeps the outline,
+die, core, rows, ports, pins, pin order and bumps, so the parent keeps its
+floorplan and abstract and takes only new timing models. Everything inside
+the core may change: the places of the macros, the grid straps below M8, the
+placement, the clock tree and the chains. Unlike release 1.1 the grade is not
+an ECO. It is a new implementation from release 1.1's RTL, with its own
+synthesis, floorplan, grid, placement, scan, clock tree, routing and hold ECO,
+built by the same flow scripts with the grade's settings and constraints.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``clk`` changes. ``ring_clk`` and the four scan clocks keep their
+periods, and the uncertainties, derates and skew targets are those of release
+1.0. The neighbours on the core clock run at 1 GHz in the faster part as well,
+so each core-clock port budget keeps its share of the period. The neighbour's
+share is scaled by 1,000 / 1,176 and rounded up, and the block keeps the rest
+of the period inside the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour, 850 MHz (ps)
+     - Scaled (ps)
+     - Neighbour, 1 GHz (ps)
+     - Block, 850 MHz (ps)
+     - Block, 1 GHz (ps)
+   * - intake (``in_*``)
+     - 470
+     - 399.7
+     - 400
+     - 706
+     - 600
+   * - codestream (``out_*``)
+     - 590
+     - 501.7
+     - 502
+     - 586
+     - 498
+   * - feedthrough (``ft_*``), each side
+     - 530
+     - 450.7
+     - 451
+     - 646
+     - 549
+
+The ring keeps 4,000 ps against ``ring_clk`` and the scan ports 2,000 ps
+against their group clocks. In functional mode ``scan_in`` and ``scan_out``
+take the budgets of the intake and codestream ports beside them, as before.
+
+Budgets count from the mean clock arrival at the port registers, as in release
+1.0, so the clock tree's insertion delay does not eat into them. The parent
+must balance its neighbours' clocks to that arrival, and the integration notes
+say so.
+
+Outline
+~~~~~~~
+
+The grade's floorplan takes the die, the core, the rows and the pins from
+release 1.0's final layout instead of sizing the core from the netlist at 52%
+starting utilization. The 52% rule sized the 850 MHz outline, and release
+1.1's synthesis alone would already give a die 0.54 um wider (201.042 um
+against 200.502 um) and so move the east pins. Measured as the grade's
+synthesized cells plus the macros over that fixed core, the grade's starting
+utilization is 52.3% (56,973 cells of 7,863 um2 and the macros' 5,056 um2 on
+the core of 24,688 um2). The floorplan check holds the grade to the fixed
+outline in place of the 52% setting, and a global route without overflow
+shows that the cells still fit.
+
+Scan groups
+~~~~~~~~~~~
+
+Release 1.1 put its 66 new flops into group 3, whose chains grew to 360 or 361
+flops. The grade evens the groups out again with an RTL patch of its own
+(``grade/scan_groups.patch``), applied on top of release 1.1's patch. It moves
+24 feedthrough bits out of group 3, eight to each other group. Each bit has
+two flops, so group 3 gives up 48 flops and every other group gains 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Feedthrough bits, release 1.1
+     - Feedthrough bits, release 1.2
+     - Flops, release 1.2
+   * - 0
+     - none
+     - 0 to 7
+     - 2,837
+   * - 1
+     - 67 to 133
+     - 83 to 157
+     - 2,833
+   * - 2
+     - 0 to 66
+     - 8 to 82
+     - 2,833
+   * - 3
+     - 134 to 264
+     - 158 to 264
+     - 2,834
+
+The 11,337 flops then fill 32 chains of 354 or 355 flops, and a load takes
+355 shift cycles. The patch only moves flops between group clocks, so the
+function is unchanged, and the grade's shift constraints follow the new
+groups.
+
+Timing
+~~~~~~
+
+At 850 MHz the worst path was the MRP engine's loop of C, CT and byte-out,
+with +78.6 ps of slack in release 1.0, followed by the byte counter's adder
+with +39.6 ps in release 1.1. At 1,000 ps every path with less than 176 ps of
+slack at 850 MHz fails at first, so the loop must gain about 100 ps and the
+adder about 140 ps.
+
+We work in this order:
+
+1. Synthesis at 1,000 ps with RVT, LVT and SLVT cells.
+2. Release 1.0's floorplan as the start. Each lane's macros stand at the
+   outer end of its quadrant, and timing-driven placement keeps the lane's
+   engines beside them.
+3. Repair by size and threshold, LVT before SLVT, within the 25% SLVT cap.
+4. The clock tree as before.
+5. The hold ECO in both modes at SS and FF, with OpenROAD's commands only, as
+   in release 1.1's repair stage. Release 1.0's hold stage calls a repair
+   command that only our layout tool has, so that call moves into a hook under
+   ``tools/``, and release 1.0's final DEF must come out unchanged by the move.
+
+An RTL change for timing is allowed only where a report shows a path that
+three different, well-founded flow attempts have failed to close. It keeps
+every cycle count and port behaviour, goes in as a patch of its own on top of
+release 1.1's, and gets a row in the design review. The testbench must pass
+unchanged.
+
+Power
+~~~~~
+
+Functional power scales with the clock, to about 61 mW x 1.176 = 72 mW, plus
+the leakage of the added LVT and SLVT cells. The drop scales with it, from
+1.47% (VSS, release 1.1) to 1.73%, and with the added leakage we expect about
+1.75%, under the 2.4% bar.
+
+The SRAM figures for the drop are per-cycle energy estimates, so they are
+scaled by 1.176 as well, to 2.352 mW for each 256x64 SRAM and 1.764 mW for each
+128x64 file. The grade has one figure per macro for both workloads. Shift
+still runs at 200 MHz, so in shift the scaled figures are a conservative
+bound. The nine SRAMs count 19.4 mW there in place of 16.5 mW, shift power
+rises to about 39 mW and its drop to about 0.80%. The bench's power runs use
+the grade's clock, so their activity is that of 1 GHz.
+
+Verification
+~~~~~~~~~~~~
+
+The grade runs every run of release 1.1's bench on its RTL and netlists, the
+timed runs at 1.000 ns. Two checks are applied by the testbench only at
+1.176 ns: the ring latency bounds of core-register frames, which the probe
+build of the bench checks, and the four-state reset check, whose clock is
+fixed at 1.176 ns. Both run at 1.176 ns on the grade's RTL and netlist from
+the project's own scripts, and are not run at 1.000 ns. The staggered-shift
+flush of all 32 chains, equivalence and the target checks run on the grade's
+final netlist as for release 1.0.

@@ -9,71 +9,72 @@ plane and pass. It has three lanes and nine SRAM macros, a register ring node on
 its own clock and a 265-bit video feedthrough, and is built flat in ASAP7 at
 850 MHz with staggered-shift scan in four groups. Release 1.1 adds the
 codestream byte counter `BYTES_OUT` as a functional ECO on release 1.0's routed
-database.
+database. Release 1.2 adds a 1 GHz speed grade of release 1.1, a new
+implementation in release 1.0's outline and pins.
 
-<img src="doc/layout.png" alt="Routed layout of crux_ebc" width="480">
+<img src="doc/layout_1ghz.png" alt="Routed layout of the 1 GHz grade" width="480">
 
-The routed block of release 1.1, 200.5 x 126.6 um. The SRAMs of lanes 0 and 1 sit on the
-north edge and those of lane 2 on the south-west edge, and the feedthrough
-crosses the macro-free centre band from north to south. The west and east pins
-lie on the open spans between the macro rows.
+The routed block of the 1 GHz grade, 200.5 x 126.6 um. The SRAMs of lanes 0
+and 1 sit on the north edge and those of lane 2 on the south-west edge, and
+the feedthrough crosses the macro-free centre band from north to south. The
+west and east pins lie on the open spans between the macro rows, where
+release 1.0 put them. Release 1.1's layout is `doc/layout.png`.
 
 ## Targets and results
 
-The figures come from run 10 (`runs/10_release.rst`), the release run: `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-which signs off release 1.0's level (`crux_ebc`) and then the release 1.1 ECO
-level (`crux_ebc_eco1`), followed by `make eco-handoff` and `make
-eco-check-views`. The clone signed off release 1.0's level at commit 78526a5,
-whose release 1.0 inputs are unchanged since, and went on at commit a4fd3c1
-from the same build for the ECO level; the run record gives the details. All
-four sign-off variants give SIGNOFF PASS under the release bars. Release 1.0 is commit fef3623 and release
-1.1 is commit a4fd3c1; a fresh clone carries no tags, so the commits name them.
+The figures of releases 1.0 and 1.1 come from run 10 (`runs/10_release.rst`),
+their release run, and those of the 1 GHz grade from run 11
+(`runs/11_grade_1ghz.rst`), the grade's sign-off in the working build at
+commit 5b72630. All six sign-off variants give SIGNOFF PASS. Release 1.0 is
+commit fef3623 and release 1.1 is commit a4fd3c1; a fresh clone carries no
+tags, so the commits name them.
 
-| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) |
-|---|---|---|---|
-| Setup, SS, `func` | slack >= 0 at 1.176 ns | +78.6 ps (C/CT/byte-out loop) | +39.6 ps (byte counter's adder) |
-| Setup, SS, `shift` | slack >= 0 at 5 ns | +330.0 ps | +306.9 ps |
-| Hold, FF and SS, `func` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) |
-| Hold, FF and SS, `shift` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) |
-| Clock skew, functional tree | 80 ps | 34.8 ps | 34.4 ps |
-| Port registers from their mean arrival | 30 ps | 24.6 ps | 24.4 ps |
-| New flops from their group's mean arrival (flow's extraction) | (none) | (none) | within 4.8 ps (SS) and 6.5 ps (FF) |
-| SLVT share of cells | <= 25% | 2.8% (1,766 of 63,560) | 2.8% (1,812 of 63,867) |
-| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.47% (61.1 mW) | VDD 1.23%, VSS 1.47% (61.2 mW) |
-| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.74%, VSS 0.73% (36.0 mW) |
-| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops |
-| Four-state reset check, final netlist | passes | passes | passes |
-| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles |
-| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 |
-| Size | about 50,000 cells | 56,028 synthesized, 63,560 final | 56,423 synthesized, 63,867 final |
-| Die area (goal at RTL freeze) | <= 25,479 um2 | 25,390 um2 (200.502 x 126.630 um) | the same outline |
-| Starting utilization, outline | 52%, 1.6:1 | 52.0%, core 198.3 x 124.5 um | 52.1% on the same core |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 |
-| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% |
-| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 307, 0, 0; 491 |
-| ECO: ports, pins, pin order, outline, clock tree, placement, M8 and M9 against release 1.0 | unchanged | (none) | unchanged |
+| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) |
+|---|---|---|---|---|
+| Setup, SS, `func` | slack >= 0 at the level's period | +78.6 ps at 1.176 ns (C/CT/byte-out loop) | +39.6 ps at 1.176 ns (byte counter's adder) | +37.2 ps at 1.000 ns (context former) |
+| Setup, SS, `shift` | slack >= 0 at 5 ns | +330.0 ps | +306.9 ps | +340.8 ps |
+| Hold, FF and SS, `func` and `shift` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) | +16.1 ps (FF), +40.0 ps (SS) |
+| Clock skew, functional tree | 80 ps | 34.8 ps | 34.4 ps | 26.2 ps |
+| Port registers from their mean arrival | 30 ps | 24.6 ps | 24.4 ps | 15.1 ps |
+| `clk` insertion at the port registers, SS | (none) | 264 ps | 264 ps | 274 ps |
+| SLVT share of cells | <= 25% | 2.8% (1,766 of 63,560) | 2.8% (1,812 of 63,867) | 3.1% (2,035 of 64,880) |
+| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.47% (61.1 mW) | VDD 1.23%, VSS 1.47% (61.2 mW) | VDD 1.44%, VSS 1.73% (71.7 mW) |
+| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.74%, VSS 0.73% (36.0 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) |
+| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops |
+| Four-state reset check, final netlist | passes | passes | passes | passes (at 1.176 ns) |
+| Ring latency bounds, bench at 1.176 ns | pass | passes | passes | passes on the RTL and final netlist (not run at 1.000 ns) |
+| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles |
+| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 | 216.7 (650 Msamples/s for the array at 1 GHz) |
+| Size | about 50,000 cells | 56,028 synthesized, 63,560 final | 56,423 synthesized, 63,867 final | 56,973 synthesized, 64,880 final |
+| Die area | <= 25,479 um2 | 25,390 um2 (200.502 x 126.630 um) | the same outline | the same outline |
+| Starting utilization, outline | 52%, 1.6:1 (grade: release 1.0's outline) | 52.0%, core 198.3 x 124.5 um | 52.1% on the same core | 52.3% on the same core |
+| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same | the same |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 307, 0, 0; 491 | (none) |
+| Ports, pins, pin order, outline against the level's start | unchanged | (none) | unchanged, with clock tree, placement, M8 and M9 | unchanged against release 1.1 |
 
-The ECO level's hand-off views (`make eco-handoff`) agree with each other and
-keep release 1.0's pins: every pin of the abstract matches the DEF, the port
-table and release 1.0's final DEF, and each of the six timing models matches
-static timing of the netlist and SPEF within 1.4 ps, against a limit of 3 ps
-(`make eco-check-views` in run 10).
+The ECO level's hand-off views agree with each other and keep release 1.0's
+pins: every pin of the abstract matches the DEF, the port table and release
+1.0's final DEF, and each of the six timing models matches static timing of
+the netlist and SPEF within 3 ps (`make eco-check-views`). The grade's
+abstract passes the same pin checks against release 1.0's final DEF, and its
+timing models agree with static timing on every figure but one, the hold of
+`out_ready` falling (`make grade-check-views`; see Open).
 
 ## Status
 
-Release 1.1 is commit a4fd3c1, signed off by run 10. Later commits change only
-the documents and the run records. Release 1.0 (commit fef3623, run 8) still
-builds from this repository unchanged: its RTL, testbench and layout scripts
-are the same, and run 10 signed it off again from a clean clone.
+The 1 GHz grade is signed off in the working build (run 11), and its release
+run from a clean clone, which signs off all three levels at one commit, is the
+next step. Release 1.1 is commit a4fd3c1, signed off by run 10, and release
+1.0 (commit fef3623, run 8) still builds from this repository unchanged.
 
 Closed:
 
 - Specification, interface and design review (`doc/`), with every review
-  finding and its covering test or run, the release 1.1 rows E1 to E3
-  included.
+  finding and its covering test or run, the release 1.1 rows E1 to E3 and the
+  release 1.2 rows S1 to S6 included.
 - Bit-exact reference model, cross-checked against a decoder of its own and
   against OpenJPEG, and the generated cases.
 - RTL of every unit at full size, with three lanes: the first synthesis with
@@ -81,7 +82,8 @@ Closed:
   estimate (`doc/specification.rst`, Size). RTL freeze: commit 1340ba7; the
   only change since removed the unreachable third byte-out of the MQ coder
   (review row R11, commit 8ca1393). Release 1.1 changes the RTL by a patch in
-  `eco/`, applied to a copy in the build folder.
+  `eco/`, and the 1 GHz grade adds its scan-group patch in `grade/`, each
+  applied to a copy in the build folder.
 - Testbench of twelve runs on the RTL and both netlists of each level,
   coverage and mutants, and a probe build whose checkers bound into the RTL
   hold the byte-out bound and check that the held-port run reaches its case.
@@ -89,19 +91,36 @@ Closed:
 - The flow from synthesis to GDS, with a hold ECO on the routed block that
   times both sign-off modes, macro clocks balanced to their lane's registers,
   and side pins on the open spans of each edge (`runs/07_closure.rst`).
+  Release 1.0's routed hold repair, a command of the layout tool alone, sits
+  in a hook under `tools/`, and its final DEF is unchanged by the move
+  (`runs/11_grade_1ghz.rst`).
 - The release 1.1 ECO on release 1.0's routed database (`eco/`,
   `runs/09_eco_bytes_out.rst`): cones copied from the patched synthesis, the
   read path of 0x16, a clock step chosen by arrival, scan insertion off chain
   ends, repair in both modes at SS and FF, incremental routing, with its own
   sign-off configuration, `[frozen]` table and goals.
-- Hand-off views of both levels, scan description, view check, drop maps with
+- The release 1.2 grade at 1 GHz (`runs/11_grade_1ghz.rst`): synthesis at
+  1,000 ps, release 1.0's outline and pins, chains of 354 and 355 flops, a
+  hold ECO with OpenROAD's commands only, and its own sign-off configuration
+  with a `[frozen]` table against release 1.1.
+- Hand-off views of every level, scan description, view check, drop maps with
   their scale and bumps, and integration notes (`doc/integration.rst`).
 
 Open:
 
+- The grade's view check fails on one arc: the models' hold figure of
+  `out_ready` falling is 6 to 11.5 ps above what OpenSTA gives on the netlist
+  and SPEF, against a tolerance of 3 ps, in every mode and corner. The other
+  3,155 to 3,159 figures of each model agree. The model asks the parent for
+  more hold than the block needs, so it errs on the safe side, but the cause
+  in the model writer is not found.
+- The ring latency bounds and the four-state reset check run at 1.176 ns only,
+  on the grade's RTL and netlist, and not at the grade's 1.000 ns: the locked
+  bench applies them at the rated period alone.
 - Power and drop are estimates: the SRAM figures are the specification's
   estimates added to the SRAMs' own Liberty, and the SRAMs have typical-only
-  views.
+  views. The grade scales them to its clock in shift too, which bounds the
+  shift drop from above.
 - DRC runs as sign-off draws it, on a sample of the die's windows.
 - The timing models cannot carry the block's exceptions: the resets get a
   plain setup arc, and scan inputs whose chain starts in the ring node get
@@ -111,11 +130,11 @@ Open:
 - The plan's twelve macros are nine with three lanes.
 - Release 1.1's chains are no longer within one flop of each other: group 3's
   eight chains hold the 66 new flops (360 and 361 flops against 352 and 353),
-  which costs 2.3% of shift time (`doc/specification.rst`).
-- The release 1.0 hold ECO stage (`flow/eco.tcl`) calls a repair command of
-  the layout tool that OpenROAD lacks (`tools/README.rst`). It stays as it is,
-  since release 1.0's scripts must rebuild its database; the release 1.1 ECO
-  stages use OpenROAD's commands only.
+  which costs 2.3% of shift time (`doc/specification.rst`). The grade evens
+  them out again.
+- The grade's MRP engines spread towards the centre band rather than standing
+  beside their lane's macros. Timing was met there, so no placement guide was
+  added.
 
 ## Tools
 
@@ -134,12 +153,13 @@ machine's `signoff` command, which is the project's sign-off.
 | `tests/cases/` | generated test inputs and expected codestreams |
 | `tests/unit/` | unit testbenches of the pass engine, the lane and the periphery |
 | `tb/` | top-level testbench, four-state reset check, staggered-shift scan simulation |
-| `constraints/` | SDC by mode: `func`, `shift` and the layout flow's |
+| `constraints/` | SDC by mode: `func`, `shift` and the layout flow's, for 850 MHz and for the 1 GHz grade |
 | `flow/` | layout stages from floorplan to GDS and the hand-off views, with their settings |
 | `tools/` | synthesis script, tool commands and versions (see `tools/README.rst`) |
 | `scripts/` | CI runner, floorplan and scan check, target checks, clock report |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `eco/` | release 1.1: RTL and testbench patches, the cone list's generator and the ECO stages |
+| `grade/` | release 1.2: the 1 GHz grade's scan-group patch and design file |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of layout runs and a record of each run that decided something |
 
@@ -148,15 +168,18 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command and CI: model checks, unit benches, probe build of the top-level bench, sign-off of lock, design, bench, coverage and mutants, the patched synthesis with the same checks and early sign-off for the ECO level, the flow through global placement with its checks, equivalence of its netlist with the RTL, early sign-off, floorplan and scan check, four-state reset check, staggered-shift flush and target checks (about 30 minutes) |
+| `bash .ci/run` | the test command and CI: model checks, unit benches, probe build of the top-level bench, sign-off of lock, design, bench, coverage and mutants, the patched synthesis with the same checks and early sign-off for the ECO level, the grade's synthesis, bench at 1 GHz and early sign-off, the flow through global placement with its checks, equivalence of its netlist with the RTL, early sign-off, floorplan and scan check, four-state reset check, staggered-shift flush and target checks (about 30 minutes) |
 | `make place` | synthesis through detailed placement |
 | `make gds` | the whole flow to the routed database and GDS |
-| `make signoff` | both sign-off variants (functional peak and shift power) of release 1.0's level and then of the ECO level, each followed by the staggered-shift flush, the four-state reset check and the target checks on its final netlist; `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
+| `make signoff` | both sign-off variants (functional peak and shift power) of release 1.0's level, then of the ECO level, then of the 1 GHz grade, each followed by the staggered-shift flush, the four-state reset check and the target checks on its final netlist (for the grade also the floorplan check and the bench at 1.176 ns on its RTL and netlist); `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff/`: database, GDS, abstract LEF in the port table's order, a timing model per mode and corner, netlist, SPEF, constraints as written and as resolved, scan description |
 | `make check-views` | the view check of `build/handoff/` (about 13 minutes) |
 | `make port-timing`, `make clock-report` | port hold and setup by port group, mode and corner, and clock arrival by group and at every macro, on the final database |
 | `make bench-probes` | every top-level run with the checkers bound into the RTL, and two runs that must fail |
 | `make eco` | the release 1.1 ECO on release 1.0's final database: patched sources and their synthesis, the ECO stages, GDS and clock report, in `build/crux_ebc_eco1/` |
 | `make eco-handoff`, `make eco-check-views` | the ECO level's hand-off views and their check, with the abstract's pins held to release 1.0's |
+| `make grade` | the 1 GHz grade: patched sources, synthesis at 1,000 ps and the whole flow to GDS and clock report in `build/crux_ebc_1ghz/`, in release 1.0's outline |
+| `make grade-handoff`, `make grade-check-views` | the grade's hand-off views and their check, with the abstract's pins held to release 1.0's |
+| `make path-classes CLASS_DB=... CLASS_SDC=...` | worst setup slack at SS by path class on a routed database |
 
 `build/` holds every result and is never committed.
