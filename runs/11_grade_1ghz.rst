@@ -135,7 +135,10 @@ hold of ``out_ready`` falling, where the model gives 168.7 ps at SS in
 over the modes and corners, against a tolerance of 3 ps). OpenSTA's worst
 falling path ends at ``u_output.out_valid`` and its rising one at 169.8 ps,
 so the model's falling figure sits near the rising one. The model is the
-more cautious of the two, and the cause in the model writer was not found.
+more cautious of the two. A model of the same session written by OpenSTA's own
+``write_timing_model`` (scalar figures, a trial outside the flow) keeps the
+12.3 ps between the rising and the falling hold of ``out_ready``, so the fault
+lies in the layout tool's model writer, which the hand-off uses. It stays open.
 
 Hook and ECO checks
 -------------------

@@ -112,8 +112,9 @@ Open:
   `out_ready` falling is 6 to 11.5 ps above what OpenSTA gives on the netlist
   and SPEF, against a tolerance of 3 ps, in every mode and corner. The other
   3,155 to 3,159 figures of each model agree. The model asks the parent for
-  more hold than the block needs, so it errs on the safe side, but the cause
-  in the model writer is not found.
+  more hold than the block needs, so it errs on the safe side. OpenSTA's own
+  model writer keeps the rise-to-fall gap of this arc, so the fault lies in
+  the layout tool's model writer (`runs/11_grade_1ghz.rst`).
 - The ring latency bounds and the four-state reset check run at 1.176 ns only,
   on the grade's RTL and netlist, and not at the grade's 1.000 ns: the locked
   bench applies them at the rated period alone.
