@@ -374,8 +374,9 @@ SoC's faster part. It has release 1.1's function and cycle counts, and keeps
 the die, core, ports, pins, pin order, M8 and M9 straps and bumps of release
 1.0, so the parent keeps its floorplan and abstract and takes only the
 grade's timing models. Inside the core everything is built anew: synthesis at
-1 GHz, placement, clock tree, chains and routing. Figures come from run 11
-(``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
+1 GHz, placement, clock tree, chains and routing. Figures come from run 12
+(``runs/12_release.rst``), the release run of release 1.2, and equal those of
+run 11 (``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
 
 .. list-table::
    :header-rows: 1

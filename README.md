@@ -22,12 +22,15 @@ release 1.0 put them. Release 1.1's layout is `doc/layout.png`.
 
 ## Targets and results
 
-The figures of releases 1.0 and 1.1 come from run 10 (`runs/10_release.rst`),
-their release run, and those of the 1 GHz grade from run 11
-(`runs/11_grade_1ghz.rst`), the grade's sign-off in the working build at
-commit 5b72630. All six sign-off variants give SIGNOFF PASS. Release 1.0 is
-commit fef3623 and release 1.1 is commit a4fd3c1; a fresh clone carries no
-tags, so the commits name them.
+The figures come from run 12 (`runs/12_release.rst`), the release run of
+release 1.2: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
+commit c135dc7 with an empty build folder, which builds and signs off release
+1.0's level (`crux_ebc`), the release 1.1 ECO level (`crux_ebc_eco1`) and the
+1 GHz grade (`crux_ebc_1ghz`), with the hand-off and view check of each level
+in the same clone. All six sign-off variants give SIGNOFF PASS under the release bars. Its figures equal those of runs 8, 10 and 11, and its
+three final DEFs equal the working build's. Release 1.0 is commit fef3623,
+release 1.1 is commit a4fd3c1 and release 1.2 is commit c135dc7; a fresh clone
+carries no tags, so the commits name them.
 
 | Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) |
 |---|---|---|---|---|
@@ -65,10 +68,10 @@ timing models agree with static timing on every figure but one, the hold of
 
 ## Status
 
-The 1 GHz grade is signed off in the working build (run 11), and its release
-run from a clean clone, which signs off all three levels at one commit, is the
-next step. Release 1.1 is commit a4fd3c1, signed off by run 10, and release
-1.0 (commit fef3623, run 8) still builds from this repository unchanged.
+Release 1.2 is commit c135dc7, signed off by run 12 for all three levels. Later
+commits change only the documents and the run records. Releases 1.0 (commit
+fef3623) and 1.1 (commit a4fd3c1) still build from this repository, and run 12
+signed them off again with final DEFs equal to their releases'.
 
 Closed:
 
