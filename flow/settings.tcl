@@ -70,6 +70,9 @@ set chain_list $build/scan_chains.txt
 # Placement
 set place_density 0.62
 set detail_max_displacement 40
+# Lane regions for global placement, as the channel widths left between them (um): one
+# down the centre and one across the middle. Empty for no regions.
+set lane_channels {}
 
 # Clock tree
 # Clock wires are estimated as M5, where the tree is routed, not with the platform's

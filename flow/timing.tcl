@@ -36,3 +36,10 @@ foreach {loop cells} {
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_worst_slack -max >> $report
 report_tns >> $report
+
+
+# Paths between units, which grow with the outline
+source [file join [file dirname [info script]] unit_paths.tcl]
+foreach {label path} [unit_paths] {
+  puts [format "timing %s: %s slack %.1f ps to %s" $mode $label [sta::time_sta_ui [$path slack]] [get_full_name [$path endpoint]]]
+}

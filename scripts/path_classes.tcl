@@ -30,3 +30,9 @@ foreach {class cells} {
   puts [format "path classes %s: %s %.1f ps to %s" $label $class [sta::time_sta_ui [$path slack]] \
     [get_full_name [$path endpoint]]]
 }
+
+source [file join [file dirname [info script]] .. flow unit_paths.tcl]
+foreach {class path} [unit_paths] {
+  puts [format "path classes %s: %s %.1f ps to %s" $label $class [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path endpoint]]]
+}
