@@ -150,9 +150,31 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D window_to=shift_to_ns
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-# make signoff signs off release 1.0's level first and then the release 1.1 ECO level, whose
-# sign-off rules follow below
-signoff: $(LAYOUT_DIR)/signoff.done
+# make signoff builds and signs off every level, and builds and checks each level's
+# hand-off views. Sign-off runs go two at a time, each on SIGNOFF_JOBS cores, so that a
+# pair stays within the machine's 15 cores and its memory. A third make job runs the later
+# flows, the checks and the views meanwhile, and -k lets every level finish after a failure.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_MAKE_JOBS ?= 3
+SIGNOFF_SLOTS := build/signoff_slots
+.PHONY: signoff-levels signoff-views
+signoff:
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) signoff-levels
+
+signoff-levels: $(LAYOUT_DIR)/signoff.done signoff-views
+
+# One sign-off run of a level's variant: $(1) level folder, $(2) configuration, $(3) variant,
+# $(4) its -D settings. The run is marked done only when it passes, and the level's own
+# rule fails after its checks if either variant is not done.
+define signoff_variant
+$(1)/signoff_$(3).done: $(1)/signoff.sum
+	@rm -f $$@
+	SLOT_DIR=$(SIGNOFF_SLOTS) SLOTS=$(SIGNOFF_PARALLEL) sh scripts/signoff_slot.sh \
+	  signoff run $(2) $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(1)/signoff_$(3).log 2>&1; echo "$(2) $(3): $$$$(tail -1 $(1)/signoff_$(3).log)"
+	@if ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(1)/signoff_$(3).log; then touch $$@; fi
+endef
+signoff_variants_done = for variant in func shift; do test -e $(1)/signoff_$$variant.done || exit 1; done
 
 # A level's sign-off depends on its own rows of runs/signoff.csv alone, counted under the
 # file's name, so that recording another level does not sign this one off again.
@@ -164,14 +186,15 @@ $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
 	@$(call refresh_signoff_sum,$(SIGNOFF_CONFIG),$(DESIGN),signoff/$(DESIGN).limits.toml $(wildcard signoff/pending) design.json \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(SYNTH_NETLIST) $(LAYOUT_DIR)/12_final.def $(FINAL_GDS) $(RTL_FILES) $(wildcard tb/*.sv sim/*.v),$(SIGNOFF_FLAGS))
 
-$(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff.sum
+$(eval $(call signoff_variant,$(LAYOUT_DIR),$(SIGNOFF_CONFIG),func,))
+$(eval $(call signoff_variant,$(LAYOUT_DIR),$(SIGNOFF_CONFIG),shift,$(SHIFT_VARIANT)))
+
+$(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff_func.done $(LAYOUT_DIR)/signoff_shift.done
 	@rm -f $@
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(LAYOUT_DIR)/signoff_func.log)"
-	signoff run $(SIGNOFF_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(LAYOUT_DIR)/signoff_shift.log)"
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/12_final.v
 	$(MAKE) reset-xcheck-final
 	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/12_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
-	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(LAYOUT_DIR)/signoff_func.log $(LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@$(call signoff_variants_done,$(LAYOUT_DIR))
 	@touch $@
 
 # Clock insertion delay and skew by group and mode on the last routed database
@@ -304,8 +327,12 @@ HANDOFF_CORNERS := SS TT FF
 handoff_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(MACRO_LIBS)
 handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_STEP=$(1) $(3) $(LAYOUT_RUN) flow/handoff.tcl
 
+# HANDOFF_MODEL_HOOK names a script of the layout tool's settings that a level's model
+# sessions source before the model is written. It is empty unless the level's view check
+# found the tool's defaults at odds with OpenSTA.
+HANDOFF_MODEL_HOOK :=
 define handoff_model
-$(call timed,handoff,model_$(1)_$(2),$(call handoff_run,model,$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2)),$(HANDOFF_WORK)/model_$(1)_$(2).log)
+$(call timed,handoff,model_$(1)_$(2),$(call handoff_run,model,$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_HOOK=$(HANDOFF_MODEL_HOOK)),$(HANDOFF_WORK)/model_$(1)_$(2).log)
 
 endef
 
@@ -452,18 +479,19 @@ $(ECO_LAYOUT_DIR)/signoff.sum: $(ECO_GDS) $(ECO_CLOCK_REPORT) eco-synth FORCE
 	@$(call refresh_signoff_sum,$(ECO_CONFIG),$(ECO),signoff/$(ECO).limits.toml $(wildcard signoff/pending tb/pending) eco/design.json \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SYNTH_DIR)/crux_ebc.v $(ECO_LAYOUT_DIR)/final.def $(ECO_GDS) $(ECO_SRC)/patched.sum $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
 
-signoff: $(ECO_LAYOUT_DIR)/signoff.done
+signoff-levels: $(ECO_LAYOUT_DIR)/signoff.done
 
-$(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff.sum
+$(eval $(call signoff_variant,$(ECO_LAYOUT_DIR),$(ECO_CONFIG),func,))
+$(eval $(call signoff_variant,$(ECO_LAYOUT_DIR),$(ECO_CONFIG),shift,$(SHIFT_VARIANT)))
+
+$(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff_func.done $(ECO_LAYOUT_DIR)/signoff_shift.done
 	@rm -f $@
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) > $(ECO_LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(ECO_LAYOUT_DIR)/signoff_func.log)"
-	signoff run $(ECO_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(ECO_LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(ECO_LAYOUT_DIR)/signoff_shift.log)"
 	WORK=$(ECO_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) eco-reset-xcheck
 	python3 scripts/check_targets.py --netlist $(ECO_LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/1_floorplan.def \
 	  --synth-netlist $(ECO_SYNTH_DIR)/crux_ebc.v --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(ECO)-func/report.json --report build/signoff/$(ECO)-shift/report.json
-	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(ECO_LAYOUT_DIR)/signoff_func.log $(ECO_LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@$(call signoff_variants_done,$(ECO_LAYOUT_DIR))
 	@touch $@
 
 # Four-state reset check of the ECO's final netlist, with the cell models of its scan flush
@@ -542,12 +570,13 @@ $(GRADE_LAYOUT_DIR)/signoff.sum: grade $(ECO_LAYOUT_DIR)/final.odb FORCE
 	  constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc $(GRADE_DIR)/synth/crux_ebc.v $(GRADE_LAYOUT_DIR)/12_final.def \
 	  $(GRADE_LAYOUT_DIR)/$(DESIGN).gds $(GRADE_SRC)/patched.sum $(ECO_LAYOUT_DIR)/final.def $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
 
-signoff: $(GRADE_LAYOUT_DIR)/signoff.done
+signoff-levels: $(GRADE_LAYOUT_DIR)/signoff.done
 
-$(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff.sum
+$(eval $(call signoff_variant,$(GRADE_LAYOUT_DIR),$(GRADE_CONFIG),func,))
+$(eval $(call signoff_variant,$(GRADE_LAYOUT_DIR),$(GRADE_CONFIG),shift,$(SHIFT_VARIANT)))
+
+$(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff_func.done $(GRADE_LAYOUT_DIR)/signoff_shift.done
 	@rm -f $@
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) > $(GRADE_LAYOUT_DIR)/signoff_func.log 2>&1; echo "func: $$(tail -1 $(GRADE_LAYOUT_DIR)/signoff_func.log)"
-	signoff run $(GRADE_CONFIG) $(SHIFT_VARIANT) $(SIGNOFF_FLAGS) > $(GRADE_LAYOUT_DIR)/signoff_shift.log 2>&1; echo "shift: $$(tail -1 $(GRADE_LAYOUT_DIR)/signoff_shift.log)"
 	WORK=$(GRADE_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(GRADE_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) grade-reset-xcheck
 	$(MAKE) grade-rated-bench
@@ -555,13 +584,15 @@ $(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff.sum
 	python3 scripts/check_targets.py --netlist $(GRADE_LAYOUT_DIR)/12_final.v --def $(GRADE_LAYOUT_DIR)/1_floorplan.def \
 	  --utilization $(GRADE_UTILIZATION) --outline-def $(GRADE_OUTLINE) --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(GRADE)-func/report.json --report build/signoff/$(GRADE)-shift/report.json
-	@if grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(GRADE_LAYOUT_DIR)/signoff_func.log $(GRADE_LAYOUT_DIR)/signoff_shift.log; then exit 1; fi
+	@$(call signoff_variants_done,$(GRADE_LAYOUT_DIR))
 	@touch $@
 endif
 
-# Hand-off views of the grade. Its abstract must keep release 1.0's pins.
+# Hand-off views of the grade. Its abstract must keep release 1.0's pins. Its models time
+# the inputs of a gate that share one net one by one, as OpenSTA does, since out_ready
+# passes such a gate on its way to u_output.out_valid.
 grade-handoff: grade
-	@$(GRADE_MAKE) handoff
+	@$(GRADE_MAKE) handoff HANDOFF_MODEL_HOOK=$(SEPARATE_INPUTS_HOOK)
 
 grade-check-views: grade-source
 	@$(GRADE_MAKE) check-views VIEWS_REFERENCE=$(GRADE_OUTLINE)
@@ -574,3 +605,124 @@ path-classes:
 	  taskset -c $(LAYOUT_CPUS) $(LAYOUT_RUN) scripts/path_classes.tcl > build/path_classes.log 2>&1 \
 	  || { tail -20 build/path_classes.log; exit 1; }
 	@grep "^path classes" build/path_classes.log
+
+# Release 1.3: the four-lane derivative, release 1.1's RTL with LANES = 4 and its own
+# scan groups, a new implementation at 850 MHz in an outline sized from its own synthesis.
+# Its patches follow release 1.1's in a copy in its own build folder: the scan groups, the
+# lane count as the top's default (so that every simulation and sign-off run of the copy
+# has four lanes) and the bench's scaling of two cases with the lane count.
+FOUR := crux_ebc_4lane
+FOUR_DIR := build/$(FOUR)
+FOUR_SRC := $(FOUR_DIR)/src
+FOUR_PATCHES := $(ECO_PATCHES) four_lane/scan_groups.patch four_lane/lanes.patch $(wildcard four_lane/tb.patch)
+FOUR_RTL_FILES = $(FOUR_SRC)/rtl/crux_ebc_pkg.sv $(filter-out $(FOUR_SRC)/rtl/crux_ebc_pkg.sv $(FOUR_SRC)/rtl/crux_ebc.sv,$(sort $(wildcard $(FOUR_SRC)/rtl/ebc_*.sv))) $(FOUR_SRC)/rtl/crux_ebc.sv
+FOUR_LAYOUT_DIR := $(FOUR_DIR)/layout
+FOUR_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FOUR_DIR)/synth LAYOUT_DIR=$(FOUR_LAYOUT_DIR) \
+  EQUIV_DIR=$(FOUR_DIR)/equivalence HANDOFF_DIR=$(FOUR_DIR)/handoff SDC_PREFIX=$(FOUR) \
+  FUNC_SDC=constraints/$(FOUR)_func.sdc SHIFT_SDC=constraints/$(FOUR)_shift.sdc FLOW_SDC=constraints/$(FOUR)_flow.sdc \
+  RTL_FILES="$(FOUR_RTL_FILES)" FLOW_GRADE=flow/$(FOUR).tcl GRADE_OUTLINE_DEF= LANES=4 LAYOUT_CPUS=$(FOUR_LAYOUT_CPUS)
+# The derivative's flow runs beside release 1.0's in make signoff, on other cores.
+FOUR_LAYOUT_CPUS ?= 7-14
+
+.PHONY: four-lane-source four-lane-synth four-lane-place four-lane four-lane-make
+four-lane-source: $(FOUR_SRC)/patched.sum
+
+$(FOUR_SRC)/inputs.sum: FORCE
+	@$(call refresh_sum,$(FOUR_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),$(FOUR_PATCHES))
+
+$(FOUR_SRC)/patched.sum: $(FOUR_SRC)/inputs.sum
+	@rm -rf $(FOUR_SRC)/rtl $(FOUR_SRC)/tb $(FOUR_SRC)/model $(FOUR_SRC)/tests
+	@mkdir -p $(FOUR_SRC)/tests && cp -r rtl tb model $(FOUR_SRC)/ && cp -r tests/unit $(FOUR_SRC)/tests/
+	@for patch in $(FOUR_PATCHES); do patch -s -d $(FOUR_SRC) -p1 -i $(CURDIR)/$$patch || exit 1; done
+	@echo "four-lane: $(FOUR_PATCHES) applied in $(FOUR_SRC)"
+	@cp $< $@
+
+four-lane-synth: four-lane-source
+	@$(FOUR_MAKE) synth
+
+four-lane-place: four-lane-synth
+	@$(FOUR_MAKE) place
+
+four-lane: four-lane-synth
+	@$(FOUR_MAKE) gds clock-report
+
+# Any target of the flow in the derivative's folders, as in make four-lane-make TARGET=port-timing
+four-lane-make: four-lane-source
+	@$(FOUR_MAKE) $(TARGET)
+
+# Clock report, flush, checks and views of the derivative's final database
+.PHONY: four-lane-check-floorplan four-lane-reset-xcheck four-lane-handoff four-lane-check-views
+four-lane-check-floorplan: four-lane-source
+	@$(FOUR_MAKE) check-floorplan
+
+four-lane-reset-xcheck:
+	SIM="$(SIM_RUN)" WORK=$(FOUR_DIR)/reset_xcheck_final sh scripts/reset_xcheck.sh $(FOUR_SRC)/rtl/crux_ebc_pkg.sv \
+	  $(FOUR_LAYOUT_DIR)/12_final.v $(wildcard $(FOUR_DIR)/scan/models/*.v) sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+
+# The derivative's probe build, and its hand-made mutants, each of which must fail the bench
+.PHONY: four-lane-bench-probes four-lane-mutant-check
+four-lane-bench-probes: four-lane-source
+	SIM="$(SIM_RUN)" SRC=$(FOUR_SRC) DESIGN_JSON=four_lane/design.json WORK=$(FOUR_DIR)/probes sh scripts/bench_probes.sh
+
+four-lane-mutant-check: four-lane-source
+	@status=0; for mutant in $(sort $(wildcard four_lane/mutants/*.patch)); do \
+	  SIM="$(SIM_RUN)" SRC=$(FOUR_SRC) MUTANT=$$mutant DESIGN_JSON=four_lane/design.json \
+	    WORK=$(FOUR_DIR)/mutant_$$(basename $$mutant .patch) sh scripts/mutant_check.sh || status=1; \
+	done; exit $$status
+
+# The derivative's own flow runs in a sub-make whose LAYOUT_DIR is the derivative's.
+ifneq ($(LAYOUT_DIR),$(FOUR_LAYOUT_DIR))
+FOUR_CONFIG := signoff/$(FOUR).toml
+$(FOUR_LAYOUT_DIR)/signoff.sum: four-lane FORCE
+	@$(call refresh_signoff_sum,$(FOUR_CONFIG),$(FOUR),signoff/$(FOUR).limits.toml $(wildcard signoff/pending tb/pending) four_lane/design.json \
+	  constraints/$(FOUR)_func.sdc constraints/$(FOUR)_shift.sdc $(FOUR_DIR)/synth/crux_ebc.v $(FOUR_LAYOUT_DIR)/12_final.def \
+	  $(FOUR_LAYOUT_DIR)/$(DESIGN).gds $(FOUR_SRC)/patched.sum $(wildcard sim/*.v),$(SIGNOFF_FLAGS))
+
+signoff-levels: $(FOUR_LAYOUT_DIR)/signoff.done
+
+$(eval $(call signoff_variant,$(FOUR_LAYOUT_DIR),$(FOUR_CONFIG),func,))
+$(eval $(call signoff_variant,$(FOUR_LAYOUT_DIR),$(FOUR_CONFIG),shift,$(SHIFT_VARIANT)))
+
+$(FOUR_LAYOUT_DIR)/signoff.done: $(FOUR_LAYOUT_DIR)/signoff_func.done $(FOUR_LAYOUT_DIR)/signoff_shift.done
+	@rm -f $@
+	WORK=$(FOUR_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(FOUR_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(FOUR_LAYOUT_DIR)/scan_chains.txt
+	$(MAKE) four-lane-reset-xcheck
+	$(MAKE) four-lane-bench-probes
+	$(MAKE) four-lane-mutant-check
+	$(MAKE) four-lane-check-floorplan
+	python3 scripts/check_targets.py --netlist $(FOUR_LAYOUT_DIR)/12_final.v --def $(FOUR_LAYOUT_DIR)/1_floorplan.def \
+	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --report build/signoff/$(FOUR)-func/report.json --report build/signoff/$(FOUR)-shift/report.json
+	@$(call signoff_variants_done,$(FOUR_LAYOUT_DIR))
+	@touch $@
+endif
+
+# Hand-off views of the derivative, with its abstract's pins held to its own final DEF. Its
+# models time the inputs of a gate that share one net one by one, as the grade's do, so
+# that they agree with sign-off's timing on any such gate behind a port.
+four-lane-handoff: four-lane
+	@$(FOUR_MAKE) handoff HANDOFF_MODEL_HOOK=$(SEPARATE_INPUTS_HOOK)
+
+four-lane-check-views: four-lane-source
+	@$(FOUR_MAKE) check-views VIEWS_REFERENCE=$(FOUR_LAYOUT_DIR)/12_final.def
+
+# Hand-off views and view check of every level, one level at a time, as make signoff runs
+# them beside the sign-off runs. A level whose views fail does not stop the next level's:
+# each records its status, and signoff-views fails at the end if any failed.
+VIEWS_STATUS := build/views_status
+define level_views
+.PHONY: views-$(1)
+views-$(1): $(5) $(if $(4),| views-$(4))
+	@mkdir -p $(VIEWS_STATUS) && rm -f $(VIEWS_STATUS)/$(1)
+	@$(MAKE) --no-print-directory $(2) && $(MAKE) --no-print-directory $(3); echo $$$$? > $(VIEWS_STATUS)/$(1)
+	@echo "views of $(1): $$$$(cat $(VIEWS_STATUS)/$(1) | sed 's/^0$$$$/PASS/; s/^[1-9].*/FAIL/')"
+endef
+$(eval $(call level_views,release-1.0,handoff,check-views,,$(FINAL_GDS) $(CLOCK_REPORT)))
+$(eval $(call level_views,release-1.1,eco-handoff,eco-check-views,release-1.0,$(ECO_GDS) $(ECO_CLOCK_REPORT)))
+$(eval $(call level_views,release-1.2,grade-handoff,grade-check-views,release-1.1,grade))
+$(eval $(call level_views,release-1.3,four-lane-handoff,four-lane-check-views,release-1.2,four-lane))
+
+signoff-views: views-release-1.0 views-release-1.1 views-release-1.2 views-release-1.3
+	@for level in release-1.0 release-1.1 release-1.2 release-1.3; do \
+	  test "$$(cat $(VIEWS_STATUS)/$$level 2>/dev/null)" = 0 || { echo "views of $$level failed"; exit 1; }; \
+	done

@@ -110,6 +110,11 @@ if {$::env(HANDOFF_STEP) eq "views"} {
   read_sdc $filtered
   set_propagated_clock [all_clocks]
 
+  # Settings of the level's model step
+  if {[info exists ::env(HANDOFF_MODEL_HOOK)] && $::env(HANDOFF_MODEL_HOOK) ne ""} {
+    source $::env(HANDOFF_MODEL_HOOK)
+  }
+
   write_timing_model -library_name ${design}_${mode}_${corner} [file join $out ${design}_${mode}_${corner}.lib]
 
   # The mode's constraints as the session resolved them, with the port budgets tied to

@@ -9,6 +9,8 @@ import sys
 SLVT_SHARE_MAX = 0.25
 STARTING_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
+# The core height is a whole number of rows, so its width to height can only come near the ratio.
+RATIO_TOLERANCE = 0.02
 # The specification allows 3% per rail at 1.25 times the workload's power. Sign-off
 # reports the drop at the workload's own power, and static drop scales with current.
 IR_DROP_PCT_MAX = 3.0 / 1.25
@@ -172,6 +174,9 @@ def main():
     parser.add_argument("--utilization", type=float, default=STARTING_UTILIZATION,
                         help="starting utilization that the specification states for the level")
     parser.add_argument("--outline-def", help="DEF whose die and core the level keeps")
+    parser.add_argument("--ratio", type=float, help="core width to height that the specification states for a "
+                        "level with an outline of its own")
+    parser.add_argument("--lanes", type=int, help="lane count that the bench must report in every sign-off report")
     parser.add_argument("--report", action="append", default=[],
                         help="sign-off report.json of a workload, for the static IR drop; may be repeated")
     args = parser.parse_args()
@@ -198,6 +203,27 @@ def main():
               f"{source}")
     except Unreadable as error:
         judge("starting_utilization", False, str(error))
+
+    if args.ratio:
+        try:
+            _, _, _, width, height = utilization(args.def_file, args.lef)
+            judge("core_ratio", abs(width / height - args.ratio) <= RATIO_TOLERANCE,
+                  f"{width / height:.4f} ({width:.3f} x {height:.3f} um, {args.ratio} within {RATIO_TOLERANCE}) "
+                  f"in {args.def_file}")
+        except Unreadable as error:
+            judge("core_ratio", False, str(error))
+
+    if args.lanes:
+        for report_file in args.report:
+            try:
+                report = json.loads(read_text(report_file))
+                lanes = report.get("figures", {}).get("bench_lanes")
+                if lanes is None:
+                    raise Unreadable(f"{report_file}: no figure bench_lanes")
+                judge(f"lanes {report.get('name', report_file)}", lanes == args.lanes,
+                      f"the bench reads {lanes:g} lanes from ID ({args.lanes} expected)")
+            except (Unreadable, json.JSONDecodeError) as error:
+                judge("lanes", False, str(error))
 
     if args.outline_def:
         try:
