@@ -156,11 +156,11 @@ SIGNOFF_FLAGS ?=
 # flows, the checks and the views meanwhile, and -k lets every level finish after a failure.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_MAKE_JOBS ?= 3
+SIGNOFF_MAKE_JOBS ?= 4
 SIGNOFF_SLOTS := build/signoff_slots
 .PHONY: signoff-levels signoff-views
 signoff:
-	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) signoff-levels
+	@$(MAKE) --no-print-directory -k -j$(SIGNOFF_MAKE_JOBS) signoff-levels SIGNOFF_CHAIN=1
 
 signoff-levels: $(LAYOUT_DIR)/signoff.done signoff-views
 
@@ -726,3 +726,12 @@ signoff-views: views-release-1.0 views-release-1.1 views-release-1.2 views-relea
 	@for level in release-1.0 release-1.1 release-1.2 release-1.3; do \
 	  test "$$(cat $(VIEWS_STATUS)/$$level 2>/dev/null)" = 0 || { echo "views of $$level failed"; exit 1; }; \
 	done
+
+# In make signoff the levels' pairs of sign-off runs follow one another, release 1.0's
+# first and the derivative's, the longest, last, when the flows and views are done.
+ifeq ($(SIGNOFF_CHAIN)$(LAYOUT_DIR),1build/layout)
+signoff_pair = $(1)/signoff_func.done $(1)/signoff_shift.done
+$(call signoff_pair,$(ECO_LAYOUT_DIR)): | $(call signoff_pair,$(LAYOUT_DIR))
+$(call signoff_pair,$(GRADE_LAYOUT_DIR)): | $(call signoff_pair,$(ECO_LAYOUT_DIR))
+$(call signoff_pair,$(FOUR_LAYOUT_DIR)): | $(call signoff_pair,$(GRADE_LAYOUT_DIR))
+endif
