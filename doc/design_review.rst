@@ -309,3 +309,91 @@ each feedthrough stage, the scaled SRAM figures, the functional power and
 drop, the slack to be found on the byte-out loop and the byte counter's adder,
 the throughput, the SRAM read path, the port-register window against
 sign-off's and the cell ceiling.
+
+Release 1.3 change
+------------------
+
+The four-lane derivative was reviewed in the same way by a reviewer given the
+requirements, the derivative's plan, the block's original plan and the
+project's specification, integration notes, top-level RTL, release 1.1's RTL
+patch, limits and README. The specification's section on release 1.3 carries
+each fix but that of F6, which was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With ``LANES = 4`` the RTL puts lane 0 (3,358 flops), the ring node
+       (134), the core registers (141), the byte counter (49) and the top's
+       reset flops (5) in group 0: 3,687 flops with no feedthrough bit, where
+       14,704 flops on 32 chains of 459 or 460 allow at most 3,680 in a
+       group. Moving feedthrough bits alone cannot balance the groups, and a
+       test of "groups within 8 flops" also passes 3,671 and 3,679, which give
+       chains of 458 to 460.
+     - serious
+     - The derivative's scan-group patch moves the core registers and the
+       counter to group 3 and splits the feedthrough bits 90, 55, 57 and 63
+       over groups 0, 2, 1 and 3. All four groups must fall in one window
+       from 8n to 8n + 8 flops (3,675 to 3,677 here).
+     - Floorplan and scan check (chains of 459 and 460 flops). Staggered-shift
+       flush of all 32 chains on the final netlist. Equivalence of the final
+       netlist with the derivative's synthesis, scan held off.
+   * - F2
+     - The held-output-bank case holds the intake before block first + 6,
+       which with three lanes returns to the held lane. With four it lands in
+       lane L + 2, which always has a free bank, so ``in_ready`` is 1 whatever
+       lane L does, and a mutant that holds lane L's bank release while its
+       output is stalled survives. The descriptor race needs the three-lane
+       block order to keep the target lane's first block in the port queue,
+       and its ten blocks per race reach only two of four lanes.
+     - serious
+     - A bench patch of the derivative scales those block counts and offsets
+       with the lane count, gives exactly the locked sequences at three lanes,
+       and removes or relaxes no check. Its probe build counts every case
+       reached in every lane.
+     - Probe build of the derivative's bench at four lanes. The hand-made
+       bank-release mutant, caught at four lanes.
+   * - F3
+     - A release run that signs off only the new level breaks the rule that
+       one clean rebuild signs off every level. Serially, three levels took
+       4 h 16 min and the derivative adds two runs of about 45 minutes.
+     - serious
+     - ``make signoff`` builds and signs off all four levels in one clone at
+       one commit, two sign-off runs at a time at pinned core counts, with
+       the later flows started during the first sign-off.
+     - Release run of release 1.3 and its record (start, end and the eight
+       verdicts).
+   * - F4
+     - A core ratio held to 1.600 within 0.005 fails on row rounding. 17,042
+       um2 at 52% gives a height of 143.12 um, rounded up to 531 rows (143.37
+       um), and a width of 228.6 um, a ratio of 1.5945. Release 1.0's core
+       came out at 1.5935 by the same rule.
+     - minor
+     - The derivative keeps release 1.0's tolerances: starting utilization
+       52% within 0.5 points and core ratio 1.6 within 0.02.
+     - Target and floorplan checks of the derivative.
+   * - F5
+     - The drop argument assumed the same power per bump, but a 5 x 3 grid of
+       bumps on the 50 um pitch fits both 200.5 x 126.6 and 231 x 145 um, so
+       each bump carries about 31% more current (61 to 80 mW over 15 bumps).
+     - minor
+     - The plan argues from power per area (2.38 against 2.41 mW per 1,000
+       um2) and from the outer bump columns moving inside the die, and bounds
+       the VSS drop at about 1.9% if it scaled with current per bump, under
+       2.4%.
+     - Sign-off drop of both derivative variants and the drop maps.
+   * - F6
+     - The derivative's outline is not a goal in the locked limits, where
+       release 1.0's outline joined them at RTL freeze as a die-area goal.
+     - minor
+     - Not taken. The outline is set by the derivative's own first synthesis,
+       and a goal guessed before it would be too tight or too loose. The
+       project's utilization and ratio checks hold the outline at release
+       1.0's tolerances.
+     - Target and floorplan checks of the derivative.

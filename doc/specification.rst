@@ -791,3 +791,215 @@ fixed at 1.176 ns. Both run at 1.176 ns on the grade's RTL and netlist from
 the project's own scripts, and are not run at 1.000 ns. The staggered-shift
 flush of all 32 chains, equivalence and the target checks run on the grade's
 final netlist as for release 1.0.
+
+Release 1.3: four-lane derivative
+---------------------------------
+
+Release 1.3 adds the block's four-lane derivative for a channel that needs a
+third more coding rate. The level ``crux_ebc_4lane`` is release 1.1's
+function, ``BYTES_OUT`` included, with ``LANES = 4``, so it has four lanes and
+12 SRAM macros, and it runs ``clk`` at 1.176 ns (850 MHz) with release 1.0's
+limits. The array codes about 867 samples per 1,000 cycles (737 Msamples/s)
+against 650 for three lanes. It is signed off in two variants,
+``crux_ebc_4lane-func`` and ``crux_ebc_4lane-shift``. Releases 1.0, 1.1 and
+1.2 stay as they are and keep building.
+
+The derivative keeps the ports, the pin order, the edges of each port group
+and the bump pitch, so the parent swaps in a larger abstract and new timing
+models. Everything else is a new implementation: release 1.1's RTL as the
+build copies it, with two patches of the derivative's own on top
+(``four_lane/scan_groups.patch`` and ``four_lane/lanes.patch``, which makes
+four lanes the top's default in that copy), its own synthesis, outline,
+floorplan, grid, placement, scan, clock tree, routing and hold ECO, built by
+the same flow scripts with the derivative's settings
+(``flow/crux_ebc_4lane.tcl``) and constraints.
+
+Size
+~~~~
+
+The first synthesis of the derivative, with every register kept as in the
+other levels, gives 71,708 cells and 14,704 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - lane (each of four)
+     - 16,933
+     - 3,358
+     - 2,359
+   * - feedthrough
+     - 1,060
+     - 530
+     - 178
+   * - output assembler
+     - 1,077
+     - 203
+     - 157
+   * - intake
+     - 571
+     - 207
+     - 86
+   * - core registers and byte counter
+     - 727
+     - 190
+     - 110
+   * - ring node
+     - 484
+     - 134
+     - 69
+   * - top (resets)
+     - 57
+     - 8
+     - 6
+   * - total
+     - 71,708
+     - 14,704
+     - 10,041
+
+The output assembler selects among 12 segment queues in place of 9, and the
+intake keeps bank flags for four lanes. Everything else is the same logic as
+release 1.1's, four times where it is per lane.
+
+Outline
+~~~~~~~
+
+The outline is sized like release 1.0's, from this synthesis, at 52% starting
+utilization and a core of width to height 1.6:1. The 10,041 um2 of cells and
+the 6,742 um2 of the 12 macros need a core of 32,275 um2. The core height of
+142.03 um rounds up to 527 rows of 0.27 um, and the width follows on the site
+grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four lanes
+     - Three lanes (release 1.0)
+   * - core
+     - 226.854 x 142.290 um, ratio 1.594
+     - 198.342 x 124.470 um, ratio 1.593
+   * - die
+     - 229.014 x 144.450 um (33,081 um2)
+     - 200.502 x 126.630 um (25,390 um2)
+   * - starting utilization
+     - 52.0%
+     - 52.0%
+
+The height is a whole number of rows, so the ratio is held to 1.6 within 0.02
+and the starting utilization to 52% within 0.5 points, as in release 1.0.
+
+Floorplan
+~~~~~~~~~
+
+Each lane owns one quadrant: lane 0 north-west, lane 1 north-east, lane 2
+south-west and lane 3 south-east. A lane's two SRAMs and its plane-state file
+form a row flush with its outer edge (north for lanes 0 and 1, south for lanes
+2 and 3) at the outer end, as in release 1.0, mirrored so that their M4 pins
+face the lane's context formation and never turned by 90 degrees. Each row is
+56.8 um long with the 5 um clearances, so the macro-free centre band is 113.2
+um wide and carries the feedthrough from north to south. The west and east
+pins lie on the open span of 54.2 um between each edge's two macro rows, in
+the interface's order.
+
+The floorplan is release 1.0's script, which already places a fourth row in
+the south-east corner. What is new is that global placement holds each lane
+in its quadrant. The global placement stage finds every cell of lane ``l`` by
+its instance path (``g_lane[l].``), which covers its context formation, its
+three pass engines and the rest of the lane, and puts them in a region that
+spans the lane's quadrant but for two channels: 16 um down the centre, under
+the feedthrough's pins, and 12 um across the middle, between the side spans.
+Cells of no lane (the feedthrough, the intake, the output assembler, the core
+registers and the ring node) are placed in the channels. The regions are
+removed once global placement ends, so the legalizer, the clock tree and the
+repairs may put their buffers anywhere. In the grade, which has no regions,
+the MRP engines had drifted towards the centre band, and lane 1's into the
+empty south-east quadrant, which is lane 3's here.
+
+Scan groups
+~~~~~~~~~~~
+
+With ``LANES = 4`` the RTL puts lane ``l``, its MRP engine included, in group
+``l``, the intake in group 2 and the output assembler in group 1. Group 0
+would also hold the ring node, the core registers, the counter and the top's
+reset flops, 3,687 flops with no feedthrough bit, where 32 chains of 459 or
+460 flops allow at most 3,680 in a group. The derivative's scan-group patch
+therefore moves the core registers and the counter (190 flops) to group 3,
+and splits the feedthrough's 265 bits, two flops each, so that all four groups
+fall in one window from 8n to 8n + 8 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Units
+     - Feedthrough bits
+     - Flops
+   * - 0
+     - lane 0, ring node, core reset synchronizer
+     - 0 to 89
+     - 3,677
+   * - 1
+     - lane 1, output assembler
+     - 145 to 201
+     - 3,676
+   * - 2
+     - lane 2, intake
+     - 90 to 144
+     - 3,676
+   * - 3
+     - lane 3, core registers and byte counter
+     - 202 to 264
+     - 3,675
+
+Every chain is 459 or 460 flops long, so a load takes 460 shift cycles against
+353 in release 1.0, 30% more per pattern. The patch only moves flops between
+group clocks, so the function is unchanged, and the shift constraints follow
+the new groups.
+
+Timing
+~~~~~~
+
+The clocks, uncertainties, derates and port budgets are release 1.0's, and the
+budgets count from the mean clock arrival at the port registers. Release
+1.1's worst paths, the MRP engine's loop of C, CT and byte-out and the byte
+counter's adder, do not depend on the lane count. What grows with the outline
+is the intake's write bus to lanes 1 and 3 and the segment buses of lanes 0
+and 2 to the output assembler, which cross the centre band, the register ring
+to the lanes, the output assembler's selection among 12 streams and the
+feedthrough's middle stage over about 145 um. These are read first at
+placement. The order of work is release 1.0's: synthesis with RVT, LVT and
+SLVT cells, the floorplan above, placement judged at SS with scan flops, clock
+gates, OCV and uncertainty, routing only when placed slack is within about 5%
+of the period and global route has no overflow, repair by size and threshold,
+and the hold ECO in both modes at SS and FF with OpenROAD's commands only.
+
+Power
+~~~~~
+
+Functional power grows with the lanes to about 80 mW, and shift power to about
+47 mW. The 12 SRAMs count 22 mW of it at the specification's figures (2.0 mW
+for each of the eight 256x64 SRAMs and 1.5 mW for each of the four 128x64
+files). The bumps keep their 50 um pitch, centred on the new outline, and the
+die still holds 15 of them (7 VDD and 8 VSS), so each carries about 31% more
+current. Power per area stays the same (about 2.4 mW per 1,000 um2), and the
+outer bump columns now lie about 5 um inside the die in place of half off it.
+We therefore expect the drop to stay near release 1.1's 1.47% on VSS. Even if
+it scaled with the current per bump it would be 1.9%, under the 2.4% bar.
+
+Verification
+~~~~~~~~~~~~
+
+Every run of release 1.1's bench runs on the derivative's RTL, synthesized and
+final netlists at 1.176 ns. The bench reads the lane count from ``ID``, prints
+``FIGURE lanes 4``, and its natural run gives the block time and lane rate. A
+bench patch of the derivative scales the held-output-bank case and the
+descriptor race with the lane count (see the testbench's notes). Coverage and
+mutants, equivalence of the final netlist with the derivative's synthesis,
+the staggered-shift flush of all 32 chains, the four-state reset check, the
+clock report and the target checks (SLVT share, drop per rail and workload,
+starting utilization, core ratio, chain lengths and lane count) run on the
+derivative as on release 1.0.
