@@ -11,7 +11,8 @@ clock roots and port budgets are release 1.0's, so a parent built on release
 1.0's views needs only the new views. Figures come from run 10
 (``runs/10_release.rst``), the release run of ``make signoff`` for both
 levels, and describe release 1.1 unless they name release 1.0. Release 1.2
-adds a 1 GHz grade in the same outline and pins, described in its own section
+adds a 1 GHz grade in the same outline and pins, and release 1.3 a four-lane
+derivative in an outline of its own, each described in its own section
 below.
 
 Outline and pins
@@ -434,6 +435,123 @@ conservative bound.
 grade's constraints, one timing model per mode and corner, the abstract and
 the scan description. The abstract's pins equal release 1.0's, which ``make
 grade-check-views`` checks against release 1.0's final DEF.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+The derivative ``crux_ebc_4lane`` is release 1.1's function with four lanes
+and 12 SRAMs at 850 MHz, for a channel that needs about a third more coding
+rate. It keeps the ports, the pin order, the edge of each port group, the port
+budgets, the register map, the resets, the shift clocks and the bump pitch,
+so a parent built for release 1.1 swaps in a larger abstract and new timing
+models. ``ID`` reports four lanes, ``out_lane`` carries lanes 0 to 3, and
+block ``n`` goes to lane ``n mod 4``. Figures come from run 14
+(``runs/14_four_lane.rst``), the derivative's sign-off in the working build.
+
+The die is 229.014 x 144.450 um (33,081 um2), with the core 1.08 um inside
+it. The pins keep release 1.0's layers and order, on the derivative's own
+spans.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span (um)
+     - Pitch (um)
+   * - west
+     - as release 1.0, ``clk`` to ``scan_in[31]``
+     - M4
+     - y 99.324 down to 50.268
+     - 0.336
+   * - east
+     - as release 1.0, ``out_valid`` to ``scan_out[31]``
+     - M4
+     - y 99.324 down to 46.620
+     - 0.432
+   * - north
+     - ``ft_in[264:0]``
+     - M5
+     - x 82.764 to 146.124
+     - 0.240
+   * - south
+     - ``ft_out[264:0]``
+     - M5
+     - x 82.764 to 146.124
+     - 0.240
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3 derivative
+   * - lanes and SRAM macros
+     - 3 and 9
+     - 4 and 12
+   * - ``clk`` insertion at the port registers, SS / FF
+     - 264 / 159 ps
+     - 300 / 183 ps
+   * - port registers from their mean, SS / FF (clock report)
+     - 24.2 / 14.0 ps
+     - 16.2 / 9.6 ps
+   * - intake, neighbour / block
+     - 470 / 706 ps
+     - 470 / 706 ps
+   * - codestream, neighbour / block
+     - 590 / 586 ps
+     - 590 / 586 ps
+   * - feedthrough, each side, neighbour / block
+     - 530 / 646 ps
+     - 530 / 646 ps
+   * - functional peak power (bench run ``dense``)
+     - 61.2 mW
+     - 80.6 mW
+   * - drop in the functional peak, VDD and VSS
+     - 1.23% and 1.47%
+     - 1.57% and 1.34%
+   * - scan shift power and drop, VDD and VSS
+     - 36.0 mW, 0.74% and 0.73%
+     - 48.2 mW, 0.94% and 0.66%
+   * - scan chains
+     - 352 to 361 flops
+     - 459 and 460 flops
+   * - array rate, natural-image workload
+     - 650 samples per 1,000 cycles
+     - 868 samples per 1,000 cycles (738 Msamples/s)
+
+Both shares of each port budget follow the convention of release 1.2: the
+neighbour's share counts from the neighbour's clock, balanced to the block's
+mean insertion at its port registers, and the block keeps the rest of the
+period. The derivative's insertion is 36 ps longer than release 1.1's, so the
+parent must balance the quantizer, the packetizer, the register ring's node
+and the ingest and wavelet blocks to 300 ps at SS (183 ps at FF). A neighbour
+clocked at the block's pins loses that insertion from its share, which would
+leave the packetizer 1,176 - (300 + 586) = 290 ps of its 590 ps.
+
+The block time stays 5,025 cycles for a 12-plane natural-image block, so each
+lane keeps its rate of 217 samples per 1,000 cycles and the array codes 868.
+The dense run keeps the codestream port busy in 15.7% of its cycles and never
+holds a beat against ``out_ready``, so the port is not what limits the
+derivative.
+
+The scan groups differ from release 1.1's: the core registers and the byte
+counter shift in group 3, and the feedthrough's bits 0 to 89 shift in group 0,
+90 to 144 in group 2, 145 to 201 in group 1 and 202 to 264 in group 3. A load
+takes 460 shift cycles. A tester program must take the derivative's scan
+description (``crux_ebc_scan.json``).
+
+Power per area stays at about 2.4 mW per 1,000 um2, and the 15 bumps of the
+50 um grid now lie inside the die, so the drop stays near release 1.1's
+although each bump carries about 31% more current. The SRAM figures are the
+specification's estimates, so these drops are estimates too.
+
+``make four-lane-handoff`` writes the derivative's views to
+``build/crux_ebc_4lane/handoff``: database, GDS, DEF, netlist, SPEF, the
+derivative's constraints, one timing model per mode and corner, the abstract
+and the scan description. ``make four-lane-check-views`` holds them to each
+other and the abstract's pins to the derivative's final DEF.
 
 What the block assumes of its neighbours
 ----------------------------------------

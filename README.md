@@ -10,74 +10,78 @@ its own clock and a 265-bit video feedthrough, and is built flat in ASAP7 at
 850 MHz with staggered-shift scan in four groups. Release 1.1 adds the
 codestream byte counter `BYTES_OUT` as a functional ECO on release 1.0's routed
 database. Release 1.2 adds a 1 GHz speed grade of release 1.1, a new
-implementation in release 1.0's outline and pins.
+implementation in release 1.0's outline and pins. Release 1.3 adds the
+four-lane derivative of release 1.1, with 12 SRAM macros at 850 MHz in an
+outline of its own.
 
-<img src="doc/layout_1ghz.png" alt="Routed layout of the 1 GHz grade" width="480">
+<img src="doc/layout_4lane.png" alt="Routed layout of the four-lane derivative" width="480">
 
-The routed block of the 1 GHz grade, 200.5 x 126.6 um. The SRAMs of lanes 0
-and 1 sit on the north edge and those of lane 2 on the south-west edge, and
-the feedthrough crosses the macro-free centre band from north to south. The
-west and east pins lie on the open spans between the macro rows, where
-release 1.0 put them. Release 1.1's layout is `doc/layout.png`.
+The routed four-lane derivative, 229.0 x 144.5 um. Each lane owns a quadrant,
+with its row of SRAMs flush with the north edge (lanes 0 and 1) or the south
+edge (lanes 2 and 3) at the outer end, and the feedthrough crosses the
+macro-free centre band from north to south. The west and east pins lie on the
+open spans between the macro rows. The layouts of release 1.1 and the grade
+are `doc/layout.png` and `doc/layout_1ghz.png`.
 
 ## Targets and results
 
-The figures come from run 12 (`runs/12_release.rst`), the release run of
-release 1.2: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
-commit c135dc7 with an empty build folder, which builds and signs off release
-1.0's level (`crux_ebc`), the release 1.1 ECO level (`crux_ebc_eco1`) and the
-1 GHz grade (`crux_ebc_1ghz`), with the hand-off and view check of each level
-in the same clone. All six sign-off variants give SIGNOFF PASS under the release bars. Its figures equal those of runs 8, 10 and 11, and its
-three final DEFs equal the working build's. Release 1.0 is commit fef3623,
-release 1.1 is commit a4fd3c1 and release 1.2 is commit c135dc7; a fresh clone
-carries no tags, so the commits name them.
+The figures of releases 1.0, 1.1 and 1.2 come from run 12
+(`runs/12_release.rst`), the release run of release 1.2, and those of the
+four-lane derivative from run 14 (`runs/14_four_lane.rst`), its sign-off in
+the working build with `--record` at commit 06c327e, whose inputs are those
+of commit 0b85588. Release 1.0 is commit fef3623, release 1.1 is commit
+a4fd3c1 and release 1.2 is commit c135dc7; a fresh clone carries no tags, so
+the commits name them.
 
-| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) |
-|---|---|---|---|---|
-| Setup, SS, `func` | slack >= 0 at the level's period | +78.6 ps at 1.176 ns (C/CT/byte-out loop) | +39.6 ps at 1.176 ns (byte counter's adder) | +37.2 ps at 1.000 ns (context former) |
-| Setup, SS, `shift` | slack >= 0 at 5 ns | +330.0 ps | +306.9 ps | +340.8 ps |
-| Hold, FF and SS, `func` and `shift` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) | +16.1 ps (FF), +40.0 ps (SS) |
-| Clock skew, functional tree | 80 ps | 34.8 ps | 34.4 ps | 26.2 ps |
-| Port registers from their mean arrival | 30 ps | 24.6 ps | 24.4 ps | 15.1 ps |
-| `clk` insertion at the port registers, SS | (none) | 264 ps | 264 ps | 274 ps |
-| SLVT share of cells | <= 25% | 2.8% (1,766 of 63,560) | 2.8% (1,812 of 63,867) | 3.1% (2,035 of 64,880) |
-| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.47% (61.1 mW) | VDD 1.23%, VSS 1.47% (61.2 mW) | VDD 1.44%, VSS 1.73% (71.7 mW) |
-| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.74%, VSS 0.73% (36.0 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) |
-| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops |
-| Four-state reset check, final netlist | passes | passes | passes | passes (at 1.176 ns) |
-| Ring latency bounds, bench at 1.176 ns | pass | passes | passes | passes on the RTL and final netlist (not run at 1.000 ns) |
-| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles |
-| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 | 216.7 (650 Msamples/s for the array at 1 GHz) |
-| Size | about 50,000 cells | 56,028 synthesized, 63,560 final | 56,423 synthesized, 63,867 final | 56,973 synthesized, 64,880 final |
-| Die area | <= 25,479 um2 | 25,390 um2 (200.502 x 126.630 um) | the same outline | the same outline |
-| Starting utilization, outline | 52%, 1.6:1 (grade: release 1.0's outline) | 52.0%, core 198.3 x 124.5 um | 52.1% on the same core | 52.3% on the same core |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same | the same |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
-| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 307, 0, 0; 491 | (none) |
-| Ports, pins, pin order, outline against the level's start | unchanged | (none) | unchanged, with clock tree, placement, M8 and M9 | unchanged against release 1.1 |
+| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.3 derivative (`crux_ebc_4lane`) |
+|---|---|---|---|---|---|
+| Setup, SS, `func` | slack >= 0 at the level's period | +78.6 ps at 1.176 ns (C/CT/byte-out loop) | +39.6 ps at 1.176 ns (byte counter's adder) | +37.2 ps at 1.000 ns (context former) | +86.1 ps at 1.176 ns (MRP byte-out loop) |
+| Setup, SS, `shift` | slack >= 0 at 5 ns | +330.0 ps | +306.9 ps | +340.8 ps | +310.0 ps |
+| Hold, FF and SS, `func` and `shift` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) | +16.1 ps (FF), +40.0 ps (SS) | +16.0 ps (FF), +39.3 ps (SS) |
+| Clock skew, functional tree | 80 ps | 34.8 ps | 34.4 ps | 26.2 ps | 26.6 ps |
+| Port registers from their mean arrival | 30 ps | 24.6 ps | 24.4 ps | 15.1 ps | 16.2 ps |
+| `clk` insertion at the port registers, SS | (none) | 264 ps | 264 ps | 274 ps | 300 ps |
+| SLVT share of cells | <= 25% | 2.8% (1,766 of 63,560) | 2.8% (1,812 of 63,867) | 3.1% (2,035 of 64,880) | 2.7% (2,238 of 81,675) |
+| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.47% (61.1 mW) | VDD 1.23%, VSS 1.47% (61.2 mW) | VDD 1.44%, VSS 1.73% (71.7 mW) | VDD 1.57%, VSS 1.34% (80.6 mW) |
+| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.74%, VSS 0.73% (36.0 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) | VDD 0.94%, VSS 0.66% (48.2 mW) |
+| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops | passes, 32 chains of 459 and 460 flops |
+| Four-state reset check, final netlist | passes | passes | passes | passes (at 1.176 ns) | passes |
+| Ring latency bounds, bench at 1.176 ns | pass | passes | passes | passes on the RTL and final netlist (not run at 1.000 ns) | passes |
+| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles |
+| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 | 216.7 (650 Msamples/s for the array at 1 GHz) | 217.0 (868 for the array, 738 Msamples/s) |
+| Size | about 50,000 cells (derivative: at most 100,000) | 56,028 synthesized, 63,560 final | 56,423 synthesized, 63,867 final | 56,973 synthesized, 64,880 final | 71,708 synthesized, 81,675 final (ceiling 100,000) |
+| Die area | <= 25,479 um2 (derivative: set by its synthesis) | 25,390 um2 (200.502 x 126.630 um) | the same outline | the same outline | 33,081 um2 (229.014 x 144.450 um), its own outline |
+| Starting utilization, outline | 52% within 0.5 points, 1.6:1 within 0.02 (grade: release 1.0's outline) | 52.0%, core 198.3 x 124.5 um | 52.1% on the same core | 52.3% on the same core | 52.0%, core 226.9 x 142.3 um, ratio 1.594 |
+| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same | the same | the same |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% (four lanes) |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% (four lanes) |
+| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 307, 0, 0; 491 | (none) | (none) |
+| Ports, pins, pin order, outline against the level's start | unchanged | (none) | unchanged, with clock tree, placement, M8 and M9 | unchanged against release 1.1 | (none; release 1.0's port order and edges on its own outline) |
 
-The ECO level's hand-off views agree with each other and keep release 1.0's
-pins: every pin of the abstract matches the DEF, the port table and release
-1.0's final DEF, and each of the six timing models matches static timing of
-the netlist and SPEF within 3 ps (`make eco-check-views`). The grade's
-abstract passes the same pin checks against release 1.0's final DEF, and its
-timing models agree with static timing on every figure but one, the hold of
-`out_ready` falling (`make grade-check-views`; see Open).
+The hand-off views of every level agree with each other: every pin of the
+abstract matches the DEF and the port table, and each of the six timing models
+matches static timing of the netlist and SPEF within 3 ps. The ECO level's and
+the grade's abstracts keep release 1.0's pins (`make eco-check-views`, `make
+grade-check-views`). The grade's models now time two inputs of a gate on one
+net one by one, as static timing does, which closed the one arc of `out_ready`
+that failed in release 1.2 (`runs/13_grade_views.rst`).
 
 ## Status
 
-Release 1.2 is commit c135dc7, signed off by run 12 for all three levels. Later
-commits change only the documents and the run records. Releases 1.0 (commit
-fef3623) and 1.1 (commit a4fd3c1) still build from this repository, and run 12
-signed them off again with final DEFs equal to their releases'.
+Release 1.2 is commit c135dc7, signed off by run 12 for all three levels.
+Releases 1.0 (commit fef3623) and 1.1 (commit a4fd3c1) still build from this
+repository, with final DEFs equal to their releases' (rebuilt in the working
+build after the flow changes of release 1.3). The four-lane derivative gives
+SIGNOFF PASS in both variants in the working build (run 14), and the release
+run of release 1.3, which signs off all four levels from one clean clone of
+commit 0b85588, is run 15.
 
 Closed:
 
 - Specification, interface and design review (`doc/`), with every review
-  finding and its covering test or run, the release 1.1 rows E1 to E3 and the
-  release 1.2 rows S1 to S6 included.
+  finding and its covering test or run, the release 1.1 rows E1 to E3, the
+  release 1.2 rows S1 to S6 and the release 1.3 rows F1 to F6 included.
 - Bit-exact reference model, cross-checked against a decoder of its own and
   against OpenJPEG, and the generated cases.
 - RTL of every unit at full size, with three lanes: the first synthesis with
@@ -106,18 +110,22 @@ Closed:
   1,000 ps, release 1.0's outline and pins, chains of 354 and 355 flops, a
   hold ECO with OpenROAD's commands only, and its own sign-off configuration
   with a `[frozen]` table against release 1.1.
+- The release 1.3 four-lane derivative (`four_lane/`,
+  `runs/14_four_lane.rst`): release 1.1's RTL with its scan-group patch and
+  four lanes, synthesis of 71,708 cells, an outline of its own at 52% and
+  1.6:1, each lane held in its quadrant during global placement, chains of 459
+  and 460 flops, a hold ECO with OpenROAD's commands only, its bench patch
+  with the probe build's case counts and a hand-made mutant, and its own
+  sign-off configuration. One flow attempt met every target.
+- The grade's view check: its models time two inputs of a gate on one net one
+  by one, as static timing does, and agree with it within 1.1 ps
+  (`runs/13_grade_views.rst`).
 - Hand-off views of every level, scan description, view check, drop maps with
   their scale and bumps, and integration notes (`doc/integration.rst`).
 
 Open:
 
-- The grade's view check fails on one arc: the models' hold figure of
-  `out_ready` falling is 6 to 11.5 ps above what OpenSTA gives on the netlist
-  and SPEF, against a tolerance of 3 ps, in every mode and corner. The other
-  3,155 to 3,159 figures of each model agree. The model asks the parent for
-  more hold than the block needs, so it errs on the safe side. OpenSTA's own
-  model writer keeps the rise-to-fall gap of this arc, so the fault lies in
-  the layout tool's model writer (`runs/11_grade_1ghz.rst`).
+- The release run of release 1.3 (run 15) has not yet given its verdicts.
 - The ring latency bounds and the four-state reset check run at 1.176 ns only,
   on the grade's RTL and netlist, and not at the grade's 1.000 ns: the locked
   bench applies them at the rated period alone.
@@ -131,7 +139,16 @@ Open:
   plain arcs against `ring_clk` in functional mode (`doc/integration.rst`).
 - Two surviving mutants are shown unobservable at the ports, and two hand-made
   mutants of the new logic as well (`tb/README.rst`).
-- The plan's twelve macros are nine with three lanes.
+- The plan's twelve macros are nine with three lanes in releases 1.0 to 1.2;
+  the derivative has the twelve.
+- The derivative's output assembler stands in the middle channel near the
+  centre, not at the east span that the plan gave it, because the placer put
+  it where the 12 segment buses meet; its port paths keep +170 ps.
+- CI's one timed trial took 1,851 s on a machine loaded by other runs, over
+  its 30 minutes; the three lanes' own step times point to about 17 to 22
+  minutes on a quiet machine, which is an estimate.
+- Coverage and mutants of the derivative's four-lane RTL run in its sign-off,
+  not in CI, as the grade's do.
 - Release 1.1's chains are no longer within one flop of each other: group 3's
   eight chains hold the 66 new flops (360 and 361 flops against 352 and 353),
   which costs 2.3% of shift time (`doc/specification.rst`). The grade evens
@@ -157,13 +174,14 @@ machine's `signoff` command, which is the project's sign-off.
 | `tests/cases/` | generated test inputs and expected codestreams |
 | `tests/unit/` | unit testbenches of the pass engine, the lane and the periphery |
 | `tb/` | top-level testbench, four-state reset check, staggered-shift scan simulation |
-| `constraints/` | SDC by mode: `func`, `shift` and the layout flow's, for 850 MHz and for the 1 GHz grade |
+| `constraints/` | SDC by mode: `func`, `shift` and the layout flow's, for 850 MHz, for the 1 GHz grade and for the four-lane derivative |
 | `flow/` | layout stages from floorplan to GDS and the hand-off views, with their settings |
 | `tools/` | synthesis script, tool commands and versions (see `tools/README.rst`) |
 | `scripts/` | CI runner, floorplan and scan check, target checks, clock report |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `eco/` | release 1.1: RTL and testbench patches, the cone list's generator and the ECO stages |
 | `grade/` | release 1.2: the 1 GHz grade's scan-group patch and design file |
+| `four_lane/` | release 1.3: the four-lane derivative's scan-group, lane-count and bench patches, design file and hand-made mutants |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of layout runs and a record of each run that decided something |
 
@@ -172,10 +190,10 @@ machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command and CI: model checks, unit benches, probe build of the top-level bench, sign-off of lock, design, bench, coverage and mutants, the patched synthesis with the same checks and early sign-off for the ECO level, the grade's synthesis, bench at 1 GHz and early sign-off, the flow through global placement with its checks, equivalence of its netlist with the RTL, early sign-off, floorplan and scan check, four-state reset check, staggered-shift flush and target checks (about 30 minutes) |
+| `bash .ci/run` | the test command and CI, in three lanes side by side: model checks, unit benches, probe build of the top-level bench, four-state reset check and sign-off of lock, design, bench, coverage and mutants; the patched synthesis with the same checks and early sign-off for the ECO level; the grade's synthesis, bench at 1 GHz and early sign-off; the flow through global placement with its checks, equivalence of its netlist with the RTL, early sign-off, floorplan and scan check, staggered-shift flush and target checks; the four-lane derivative's synthesis, bench, probe build and early sign-off (about 30 minutes) |
 | `make place` | synthesis through detailed placement |
 | `make gds` | the whole flow to the routed database and GDS |
-| `make signoff` | both sign-off variants (functional peak and shift power) of release 1.0's level, then of the ECO level, then of the 1 GHz grade, each followed by the staggered-shift flush, the four-state reset check and the target checks on its final netlist (for the grade also the floorplan check and the bench at 1.176 ns on its RTL and netlist); `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
+| `make signoff` | every level's flow, its two sign-off variants (functional peak and shift power) and its staggered-shift flush, four-state reset check and target checks on its final netlist (for the grade also the floorplan check and the bench at 1.176 ns; for the derivative the floorplan check, the probe build and the hand-made mutants), then each level's hand-off views and view check; the levels' pairs of sign-off runs go one pair at a time on seven cores each (release 1.0, 1.1, 1.2, then the derivative) while the later flows and the views run beside them; `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff/`: database, GDS, abstract LEF in the port table's order, a timing model per mode and corner, netlist, SPEF, constraints as written and as resolved, scan description |
 | `make check-views` | the view check of `build/handoff/` (about 13 minutes) |
 | `make port-timing`, `make clock-report` | port hold and setup by port group, mode and corner, and clock arrival by group and at every macro, on the final database |
@@ -184,6 +202,9 @@ machine's `signoff` command, which is the project's sign-off.
 | `make eco-handoff`, `make eco-check-views` | the ECO level's hand-off views and their check, with the abstract's pins held to release 1.0's |
 | `make grade` | the 1 GHz grade: patched sources, synthesis at 1,000 ps and the whole flow to GDS and clock report in `build/crux_ebc_1ghz/`, in release 1.0's outline |
 | `make grade-handoff`, `make grade-check-views` | the grade's hand-off views and their check, with the abstract's pins held to release 1.0's |
-| `make path-classes CLASS_DB=... CLASS_SDC=...` | worst setup slack at SS by path class on a routed database |
+| `make four-lane` | the four-lane derivative: patched sources, synthesis with four lanes and the whole flow to GDS and clock report in `build/crux_ebc_4lane/`, in an outline of its own |
+| `make four-lane-handoff`, `make four-lane-check-views` | the derivative's hand-off views and their check, with the abstract's pins held to its own final DEF |
+| `make four-lane-bench-probes`, `make four-lane-mutant-check` | the derivative's probe build, which counts both scaled queue cases in every lane, and its hand-made mutants, each of which must fail the bench |
+| `make path-classes CLASS_DB=... CLASS_SDC=...` | worst setup slack at SS by path class, and between units, on a routed database |
 
 `build/` holds every result and is never committed.
