@@ -545,7 +545,9 @@ description (``crux_ebc_scan.json``).
 Power per area stays at about 2.4 mW per 1,000 um2, and the 15 bumps of the
 50 um grid now lie inside the die, so the drop stays near release 1.1's
 although each bump carries about 31% more current. The SRAM figures are the
-specification's estimates, so these drops are estimates too.
+specification's estimates, so these drops are estimates too. The maps of each
+workload and rail are ``doc/ir_4lane_*.png``, on the scale of the other
+levels' maps.
 
 ``make four-lane-handoff`` writes the derivative's views to
 ``build/crux_ebc_4lane/handoff``: database, GDS, DEF, netlist, SPEF, the

@@ -247,7 +247,12 @@ Before and after
      - 650 samples per 1,000 cycles
      - 868 samples per 1,000 cycles
 
-The functional drop moved from VSS to VDD as the worst rail. The worst VDD
+The drop maps ``doc/ir_4lane_func_VDD.png``, ``doc/ir_4lane_func_VSS.png``,
+``doc/ir_4lane_shift_VDD.png`` and ``doc/ir_4lane_shift_VSS.png`` were drawn
+from these runs' voltage files by ``scripts/ir_map.py``, with the die from the
+final DEF, the scale of 16.8 mV (2.4% of 0.7 V) and the bumps of
+``signoff/crux_ebc_4lane.toml``. The functional drop moved from VSS to VDD as
+the worst rail. The worst VDD
 point is at lane 3's first SRAM, in the south-east corner, between bumps.
 Release 1.1 had its byte counter's adder as the worst path, which synthesis
 for the derivative built with more margin. Nothing was left unchecked that the
