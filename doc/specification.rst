@@ -814,6 +814,34 @@ floorplan, grid, placement, scan, clock tree, routing and hold ECO, built by
 the same flow scripts with the derivative's settings
 (``flow/crux_ebc_4lane.tcl``) and constraints.
 
+What is shared and what is new
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - As release 1.1
+     - New in the derivative
+   * - RTL
+     - every unit, ``BYTES_OUT`` and every cycle count
+     - ``LANES = 4`` and the scan groups of the top
+   * - interface
+     - ports, port order and edges, registers, resets, budgets
+     - ``ID`` reports four lanes, ``out_lane`` carries 0 to 3
+   * - testbench
+     - every run and check, the locked bench with release 1.1's patch
+     - two queue cases scale with the lane count
+   * - flow
+     - every stage script and setting
+     - the lane regions of global placement, the derivative's settings
+   * - implementation
+     - none
+     - synthesis, outline, floorplan, grid, placement, chains, tree, routing
+   * - scan
+     - 32 chains in four groups, quarter-period offsets
+     - groups of 3,675 to 3,677 flops, chains of 459 and 460
+
 Size
 ~~~~
 
