@@ -8,7 +8,7 @@ variants with ``--record``, which wrote the derivative's rows of
 ``runs/signoff.csv``, and its hand-off views and view check. It is one flow
 run. The first attempt met every target, so no second flow attempt and no
 timing patch of the RTL were needed. Every stage's inputs are those of commit
-06c327e, and the release run repeats them from a clean clone.
+0b85588, and the release run repeats them from a clean clone.
 
 Synthesis and floorplan
 -----------------------

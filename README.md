@@ -28,8 +28,8 @@ are `doc/layout.png` and `doc/layout_1ghz.png`.
 The figures of releases 1.0, 1.1 and 1.2 come from run 12
 (`runs/12_release.rst`), the release run of release 1.2, and those of the
 four-lane derivative from run 14 (`runs/14_four_lane.rst`), its sign-off in
-the working build with `--record` at commit 06c327e, whose inputs are those
-of commit 0b85588. Release 1.0 is commit fef3623, release 1.1 is commit
+the working build with `--record`, whose flow and sign-off inputs are those of
+commit 0b85588. Release 1.0 is commit fef3623, release 1.1 is commit
 a4fd3c1 and release 1.2 is commit c135dc7; a fresh clone carries no tags, so
 the commits name them.
 
