@@ -445,8 +445,10 @@ rate. It keeps the ports, the pin order, the edge of each port group, the port
 budgets, the register map, the resets, the shift clocks and the bump pitch,
 so a parent built for release 1.1 swaps in a larger abstract and new timing
 models. ``ID`` reports four lanes, ``out_lane`` carries lanes 0 to 3, and
-block ``n`` goes to lane ``n mod 4``. Figures come from run 14
-(``runs/14_four_lane.rst``), the derivative's sign-off in the working build.
+block ``n`` goes to lane ``n mod 4``. Figures come from run 15
+(``runs/15_release.rst``), the release run of release 1.3, and equal those of
+run 14 (``runs/14_four_lane.rst``), the derivative's sign-off in the working
+build.
 
 The die is 229.014 x 144.450 um (33,081 um2), with the core 1.08 um inside
 it. The pins keep release 1.0's layers and order, on the derivative's own

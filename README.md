@@ -25,13 +25,17 @@ are `doc/layout.png` and `doc/layout_1ghz.png`.
 
 ## Targets and results
 
-The figures of releases 1.0, 1.1 and 1.2 come from run 12
-(`runs/12_release.rst`), the release run of release 1.2, and those of the
-four-lane derivative from run 14 (`runs/14_four_lane.rst`), its sign-off in
-the working build with `--record`, whose flow and sign-off inputs are those of
-commit 0b85588. Release 1.0 is commit fef3623, release 1.1 is commit
-a4fd3c1 and release 1.2 is commit c135dc7; a fresh clone carries no tags, so
-the commits name them.
+The figures come from run 15 (`runs/15_release.rst`), the release run of
+release 1.3: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
+commit 0b85588 with an empty build folder, which builds and signs off release
+1.0's level (`crux_ebc`), the release 1.1 ECO level (`crux_ebc_eco1`), the
+1 GHz grade (`crux_ebc_1ghz`) and the four-lane derivative (`crux_ebc_4lane`),
+and builds and checks the hand-off views of each. All eight sign-off variants
+give SIGNOFF PASS under the release bars, the record check included. Its
+figures equal those of runs 12 and 14, and its four final DEFs equal the
+working build's. Release 1.0 is commit fef3623, release 1.1 is commit a4fd3c1,
+release 1.2 is commit c135dc7 and release 1.3 is commit 0b85588; a fresh clone
+carries no tags, so the commits name them.
 
 | Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.3 derivative (`crux_ebc_4lane`) |
 |---|---|---|---|---|---|
@@ -69,13 +73,11 @@ that failed in release 1.2 (`runs/13_grade_views.rst`).
 
 ## Status
 
-Release 1.2 is commit c135dc7, signed off by run 12 for all three levels.
-Releases 1.0 (commit fef3623) and 1.1 (commit a4fd3c1) still build from this
-repository, with final DEFs equal to their releases' (rebuilt in the working
-build after the flow changes of release 1.3). The four-lane derivative gives
-SIGNOFF PASS in both variants in the working build (run 14), and the release
-run of release 1.3, which signs off all four levels from one clean clone of
-commit 0b85588, is run 15.
+Release 1.3 is commit 0b85588, signed off by run 15 for all four levels,
+with the views of every level passing their check. Later commits change only
+the documents and the run records. Releases 1.0 (commit fef3623), 1.1 (commit
+a4fd3c1) and 1.2 (commit c135dc7) still build from this repository, and run
+15 signed them off again with final DEFs equal to their releases'.
 
 Closed:
 
@@ -125,7 +127,6 @@ Closed:
 
 Open:
 
-- The release run of release 1.3 (run 15) has not yet given its verdicts.
 - The ring latency bounds and the four-state reset check run at 1.176 ns only,
   on the grade's RTL and netlist, and not at the grade's 1.000 ns: the locked
   bench applies them at the rated period alone.
