@@ -102,5 +102,8 @@ figure = "bench_lanes"
 min = 4
 max = 4
 
-# The outline is sized by this level's own synthesis at 52% starting utilization and 1.6:1;
-# the project's target check holds it, so no die-area goal stands here.
+# outline from the derivative's first synthesis at 52% starting utilization and 1.6:1,
+# die 229.014 x 144.450 um, kept from release 1.3 on
+[[goal]]
+figure = "die_area_um2"
+max = 33082
