@@ -397,3 +397,131 @@ each fix but that of F6, which was not taken.
        project's utilization and ratio checks hold the outline at release
        1.0's tolerances.
      - Target and floorplan checks of the derivative.
+
+The reviewer also checked, and found sound, about 74,000 synthesized and
+84,000 final cells under the 100,000 ceiling, about 14,700 flops, a core of
+about 229 x 143 um, the centre band and pin pitches, the array rate of about
+867 samples per 1,000 cycles, the codestream port's load, the 2-bit
+``out_lane`` and the power of both workloads.
+
+Release 1.4 change
+------------------
+
+The spare-cell base and the metal-only ECO were reviewed in the same way by a
+reviewer given the requirements, the release 1.4 plan, the derivative's plan
+and the project's RTL, flow, sign-off configuration, run records and the
+sign-off command's notes. The specification's section on release 1.4 carries
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - ``idle`` defined as "no partly taken block" never reads 1 once
+       ``hold`` lands in mid-block: written at beat 100, as the bench's hold
+       case does, it leaves the rest of the block at the port for as long as
+       ``hold`` is 1, and in dense traffic about one ``hold`` write in five
+       lands in mid-block. After a last beat, the intake's count is back at 0
+       two cycles later but the lane's busy bit reaches the core registers
+       four cycles later, so ``idle`` read 1 for about four cycles with a
+       block in flight.
+     - serious
+     - ``idle`` covers every block taken in full: the intake's hand-off to
+       the lanes, the lanes and the output queue, from the cycle after the
+       last beat is taken until the block's last beat leaves the port. A
+       partly taken block does not hold it at 0.
+     - The ECO bench's drain case (``hold`` at beat 100) and its reads right
+       after a last beat. Hand-made mutant "idle ignores a block on its way
+       to its lane", caught.
+   * - M2
+     - Stopping ``clk`` after ``idle``, as first planned, blocks the ring and
+       the feedthrough. With ``clk`` stopped, a ring access to a core register
+       waits in the node for the core's acknowledge, the node drops the
+       frames that follow, so every node on the ring is cut off, and
+       ``rst_n`` cannot free it because it is synchronized on ``clk``. Both
+       feedthrough stages run on ``clk`` too.
+     - serious
+     - ``idle`` serves to drain the block before a reset of the core domain or
+       a change of source. ``clk`` keeps running, and the interface says why
+       ``idle`` gives no permission to stop it.
+     - Interface and integration notes. The ECO bench's drain case.
+   * - M3
+     - The ECO's net count was too low, and a plain incremental route moves
+       clock trunks and untouched nets. ``idle`` needs an AND of many terms
+       from two-input spare gates, plus the tie nets that lose loads, well
+       over the 20 nets first planned. A plain detailed route also moves
+       neighbours and clock trunks (release 1.1's ECO rerouted 491 nets),
+       which changes every mask to M7 and shifts FF hold (+16.0 ps) and the
+       port-register spread (16.2 of 30 ps), which a metal-only ECO cannot
+       mend.
+     - serious
+     - Routing holds every other wire: unchanged nets are made special with
+       their own shapes, only the changed nets are routed, and their wiring
+       is spliced into the patched DEF. The clock nets' wires must be equal
+       from start to end. The net count comes from the gate-level mapping,
+       tie nets included, and the goal allows at most 60.
+     - ``nets_rerouted`` goal of the ECO level. Wire comparison of the clock
+       nets and of every unchanged net. List of changed masks.
+   * - M4
+     - Spares kept ``dont_touch`` in the database cannot be reconnected. The
+       layout tool refuses to connect or disconnect a pin of a ``dont_touch``
+       instance, and the flag must be stored in the database to protect the
+       spares from repair in later sessions, so the ECO's first reconnection
+       stops.
+     - serious
+     - The ECO clears ``dont_touch`` on exactly the spares it takes. A count
+       of the spares by island and kind on the base's final DEF shows that
+       repair kept every one.
+     - Spare count of the base. The ECO stage's log of the spares taken.
+   * - M5
+     - The island count was low. The four macro rows with their clearances
+       and the 16 um feedthrough column leave about 20,500 um2, which gives
+       about 23 islands on a 30 um grid and about 12 in the closer zones, so
+       about 35 islands and 700 cells, not 28 and 560.
+     - minor
+     - About 35 islands and 700 cells (0.9% of the cells, about 1% of the
+       cell area). The specification derives the grid from the final core.
+     - Spare count of the base. Target checks of the derivative.
+   * - M6
+     - The output-queue mutant is invisible without a stall. With
+       ``out_ready`` at 1 the queue empties on the edge at which the last
+       busy bit falls, so an ``idle`` that ignores the queue reads the same
+       unless a ``STATUS`` read arrives while the packetizer stalls the final
+       beat.
+     - minor
+     - The drain case stalls the last block's final beat with ``out_ready``
+       at 0 while it polls ``idle``.
+     - Hand-made mutant "idle ignores the output queue", caught.
+   * - M7
+     - The revision bit has no net of its own. ``ID`` bit 1 is a constant
+       folded into the ring node's read-data register, and frames that pass
+       the node or return to it load the same register, so gates qualified by
+       address 0x00 alone would also change another node's ``ID`` read that
+       passes through.
+     - minor
+     - The new gates are qualified by the node's own local-read select.
+     - The ECO bench's ``ID`` read and the ring runs of the locked bench.
+   * - M8
+     - The release run's memory and CI's time were not planned. Run 15
+       peaked at 44.4 of 47 GB when the derivative's pair (about 36 GB)
+       started beside other checks, and the fifth pair is of the same size.
+       CI's one timed trial took 1,851 s against the 20 minutes aimed at,
+       and the ECO level adds another four-lane synthesis and early
+       sign-off.
+     - minor
+     - Nothing runs beside a four-lane sign-off pair past about 42 GB, and
+       the release record gives the peak memory. The ECO level's CI steps go
+       where they do not lengthen the longest lane, and CI is timed once
+       with nothing else running.
+     - Release record of release 1.4. CI's timed run.
+
+The reviewer also checked, and found sound, the longest new path of about
+124 um (about 100 ps of wire) at 1.176 ns, the spares' share of the area and
+the unchanged starting utilization, and a release run of about 4 h 50 min
+for five levels.
