@@ -319,8 +319,10 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - ``ID``
      - R
      - ring
-     - ``0xEBC0_0n01``
-     - block identity, ``n`` is ``LANES``
+     - ``0xEBC0_0nrr``
+     - block identity: ``n`` is ``LANES`` and ``rr`` the metal revision, 0x01
+       in every base layout and 0x02 after the metal-only ECO of the four-lane
+       derivative (``crux_ebc_4lane_eco1`` reads ``0xEBC0_0402``)
    * - 0x01
      - ``RING_STATUS``
      - R
@@ -342,7 +344,8 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - 0
      - bit ``l`` for ``l`` below ``LANES``: lane ``l`` holds a block whose
        last segment word has not yet left the lane. Bit 8: ``frame_error``,
-       sticky.
+       sticky. Bit 9: ``idle``, added by the metal-only ECO of the four-lane
+       derivative (reads 0 in every other level), reset value 1
    * - 0x12
      - ``BLOCKS_IN``
      - R
@@ -406,6 +409,39 @@ port, with none offered since, returns the sum of ``out_length`` over the last
 beats taken at the port. Rate control reads the count once a frame. At the
 port's peak of one 8-byte beat per cycle it wraps after about 0.63 s, so such
 software sees at most one wrap between two reads.
+
+``STATUS.idle`` tells a parent that every block taken in full has left the
+codestream port. Say the last beat of a block is taken at the intake at the
+edge that ends cycle ``t``, and the last beat of its last segment leaves the
+codestream port at the edge that ends cycle ``u``. That block holds ``idle``
+at 0 in cycles ``t + 1`` to ``u``, and a read that reaches the core in cycle
+``n`` returns ``idle`` 1 exactly when no block holds it at 0 in cycle ``n``.
+So a read in the cycle right after a last beat is taken returns 0, and a read
+in the cycle after the last beat of the last block leaves the port returns 1.
+A block whose last beat has not been taken does not hold ``idle`` at 0: the
+intake keeps the rest of such a block while ``CONTROL.hold`` is 1, and
+``idle`` can still reach 1. A core reset drops every block, so ``idle`` reads
+1 after it.
+
+Inside the block, ``idle`` is the NOR of the intake's hand-off to the lanes
+(from the edge that takes a last beat until the lane has the block), the lane
+busy bits (one cycle ahead of ``STATUS`` bits 0 to 3) and the output queue (as
+``out_valid`` shows it). It has no register of its own.
+
+Before a reset of the core domain alone, or before the quantizer's source
+changes, a parent drains the block:
+
+#. Write ``CONTROL.hold`` at 1. From the second cycle after the write,
+   ``in_ready`` stays 0.
+#. Read ``STATUS`` until ``idle`` reads 1. From that read on, while ``hold``
+   stays 1, no beat leaves the codestream port, and a block that the intake
+   had taken in part waits there.
+#. Reset the core domain, or change the source. Without a reset, writing
+   ``hold`` at 0 lets the waiting block complete and coding resume.
+
+``idle`` gives no permission to stop ``clk``. Ring accesses to addresses
+above 0x01 wait for the core clock, and a frame that waits for it holds up
+every node on the ring. Both feedthrough stages run on ``clk`` as well.
 
 An event that reaches a counter in the cycle of a ``CONTROL.clear`` write is
 not counted, and a frame error that reaches the flag in that cycle leaves
