@@ -108,7 +108,14 @@ $(eval $(call layout_stage,2_grid,grid,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,$(LAYOUT_DIR)/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
-$(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+# A level that sets SPARE_CELLS makes its spare cells in a stage of their own, whose
+# database detailed placement then reads.
+SPARE_CELLS ?=
+export PLACE_INPUT_DB := $(LAYOUT_DIR)/$(if $(SPARE_CELLS),5_spare_cells,5_scan_stitch).odb
+ifneq ($(SPARE_CELLS),)
+$(eval $(call layout_stage,5_spare_cells,spare_cells,$(LAYOUT_DIR)/5_scan_stitch.odb))
+endif
+$(eval $(call layout_stage,6_detail_place,detail_place,$(PLACE_INPUT_DB)))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.odb))
 $(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb))
 $(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
@@ -620,7 +627,8 @@ FOUR_LAYOUT_DIR := $(FOUR_DIR)/layout
 FOUR_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(FOUR_DIR)/synth LAYOUT_DIR=$(FOUR_LAYOUT_DIR) \
   EQUIV_DIR=$(FOUR_DIR)/equivalence HANDOFF_DIR=$(FOUR_DIR)/handoff SDC_PREFIX=$(FOUR) \
   FUNC_SDC=constraints/$(FOUR)_func.sdc SHIFT_SDC=constraints/$(FOUR)_shift.sdc FLOW_SDC=constraints/$(FOUR)_flow.sdc \
-  RTL_FILES="$(FOUR_RTL_FILES)" FLOW_GRADE=flow/$(FOUR).tcl GRADE_OUTLINE_DEF= LANES=4 LAYOUT_CPUS=$(FOUR_LAYOUT_CPUS)
+  RTL_FILES="$(FOUR_RTL_FILES)" FLOW_GRADE=flow/$(FOUR).tcl GRADE_OUTLINE_DEF= LANES=4 LAYOUT_CPUS=$(FOUR_LAYOUT_CPUS) \
+  SPARE_CELLS=1
 # The derivative's flow runs beside release 1.0's in make signoff, on other cores.
 FOUR_LAYOUT_CPUS ?= 7-14
 
@@ -651,9 +659,25 @@ four-lane-make: four-lane-source
 	@$(FOUR_MAKE) $(TARGET)
 
 # Clock report, flush, checks and views of the derivative's final database
-.PHONY: four-lane-check-floorplan four-lane-reset-xcheck four-lane-handoff four-lane-check-views
+.PHONY: four-lane-check-floorplan four-lane-check-spares four-lane-check-spares-miss four-lane-reset-xcheck
+.PHONY: four-lane-handoff four-lane-check-views
 four-lane-check-floorplan: four-lane-source
 	@$(FOUR_MAKE) check-floorplan
+
+# Spare cells of the final DEF by island and kind, against the spare stage's list and the mix
+FOUR_SPARE_CHECK = python3 scripts/check_spares.py --list $(FOUR_LAYOUT_DIR)/spare_cells.txt \
+  --settings flow/$(FOUR).tcl --lef $(CELL_LEFS)
+four-lane-check-spares:
+	$(FOUR_SPARE_CHECK) --def $(FOUR_LAYOUT_DIR)/12_final.def
+
+# The check must fail on a copy of the final DEF that lacks one spare.
+SPARE_DROPPED := spare_r2c3_nand2_0
+four-lane-check-spares-miss:
+	@grep -v '^ *- $(SPARE_DROPPED) ' $(FOUR_LAYOUT_DIR)/12_final.def > $(FOUR_DIR)/spares_miss.def
+	@if $(FOUR_SPARE_CHECK) --def $(FOUR_DIR)/spares_miss.def > $(FOUR_DIR)/spares_miss.log; then \
+	  echo "four-lane-check-spares-miss: the check passed without $(SPARE_DROPPED)"; exit 1; fi
+	@grep "$(SPARE_DROPPED)\|FAIL" $(FOUR_DIR)/spares_miss.log
+	@rm -f $(FOUR_DIR)/spares_miss.def
 
 four-lane-reset-xcheck:
 	SIM="$(SIM_RUN)" WORK=$(FOUR_DIR)/reset_xcheck_final sh scripts/reset_xcheck.sh $(FOUR_SRC)/rtl/crux_ebc_pkg.sv \
@@ -690,6 +714,7 @@ $(FOUR_LAYOUT_DIR)/signoff.done: $(FOUR_LAYOUT_DIR)/signoff_func.done $(FOUR_LAY
 	$(MAKE) four-lane-bench-probes
 	$(MAKE) four-lane-mutant-check
 	$(MAKE) four-lane-check-floorplan
+	$(MAKE) four-lane-check-spares
 	python3 scripts/check_targets.py --netlist $(FOUR_LAYOUT_DIR)/12_final.v --def $(FOUR_LAYOUT_DIR)/1_floorplan.def \
 	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(FOUR)-func/report.json --report build/signoff/$(FOUR)-shift/report.json

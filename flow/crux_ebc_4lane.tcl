@@ -13,3 +13,35 @@ set routed_repair_hook ""
 # A centre channel of 16 um for the feedthrough's flops under their pins, and a middle
 # one of 12 um for the intake and output assembler at the side spans.
 set lane_channels {16.0 12.0}
+
+# Spare cells
+# Islands on a coarse grid over the standard-cell area, and on a finer one around the
+# units where changes of function land. Each island holds the mix below (kind, master,
+# count). Inputs of the kinds in spare_tied_high go to the island's tie-high cell, all
+# other inputs, the flops' clocks included, to its tie-low cell. The kit has no 2-to-1
+# multiplexer, so an AO22 with one of the inverters stands in for one.
+set spare_pitch 30.0
+set spare_zone_pitch 15.0
+set spare_zone_margin 5.0
+set spare_zone_units {u_registers u_ring_node u_intake u_output}
+set spare_island_rows 4
+set spare_search 3.0
+set spare_mix {
+  inv INVx1_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 2
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  and2 AND2x2_ASAP7_75t_R 2
+  or2 OR2x2_ASAP7_75t_R 2
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2 XOR2x1_ASAP7_75t_R 1
+  xnor2 XNOR2x1_ASAP7_75t_R 1
+  ao22 AO22x1_ASAP7_75t_R 1
+  dff DFFHQNx1_ASAP7_75t_R 2
+  tielo TIELOx1_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tied_high {nand2 and2 aoi22 ao22}
+set spare_cells_db $build/5_spare_cells.odb
+set spare_list $build/spare_cells.txt

@@ -1,7 +1,12 @@
 # Port buffers, electrical repair and detailed placement
 
 source [file join [file dirname [info script]] settings.tcl]
-open_stage $scan_stitch_db
+# A level with spare cells starts from the stage that made them, as PLACE_INPUT_DB names it.
+if {[info exists ::env(PLACE_INPUT_DB)] && $::env(PLACE_INPUT_DB) ne ""} {
+  open_stage $::env(PLACE_INPUT_DB)
+} else {
+  open_stage $scan_stitch_db
+}
 set_dont_use $::env(DONT_USE)
 
 
