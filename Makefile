@@ -760,3 +760,13 @@ $(call signoff_pair,$(ECO_LAYOUT_DIR)): | $(call signoff_pair,$(LAYOUT_DIR))
 $(call signoff_pair,$(GRADE_LAYOUT_DIR)): | $(call signoff_pair,$(ECO_LAYOUT_DIR))
 $(call signoff_pair,$(FOUR_LAYOUT_DIR)): | $(call signoff_pair,$(GRADE_LAYOUT_DIR))
 endif
+
+# Release 1.3's own build of what release 1.4 must leave as it was: the three-lane levels'
+# final DEFs and the derivative's floorplan. The derivative's final DEF must differ, since
+# it now holds the spare cells.
+.PHONY: release-compare
+RELEASE_COMPARE_COMMIT ?= 0b85588
+RELEASE_COMPARE_FILES := $(LAYOUT_DIR)/12_final.def $(ECO_LAYOUT_DIR)/final.def $(GRADE_LAYOUT_DIR)/12_final.def \
+  $(FOUR_LAYOUT_DIR)/1_floorplan.def $(FOUR_LAYOUT_DIR)/2_grid.def --differ $(FOUR_LAYOUT_DIR)/12_final.def
+release-compare: gds eco grade four-lane
+	sh scripts/compare_release.sh $(RELEASE_COMPARE_COMMIT) build/release_compare "gds eco grade four-lane" $(RELEASE_COMPARE_FILES)
