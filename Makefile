@@ -550,7 +550,8 @@ grade-make: grade-source
 	@$(GRADE_MAKE) $(TARGET)
 
 # Clock report, flush, checks and views of the grade's final database
-.PHONY: grade-check-floorplan grade-reset-xcheck grade-rated-bench grade-handoff grade-check-views
+.PHONY: grade-check-floorplan grade-reset-xcheck grade-rated-bench grade-own-period-bench grade-own-period-xcheck
+.PHONY: grade-handoff grade-check-views
 GRADE_UTILIZATION := 0.523
 
 grade-check-floorplan: grade-source
@@ -567,6 +568,51 @@ grade-rated-bench: grade-source
 	SIM="$(SIM_RUN)" SRC=$(GRADE_SRC) DESIGN_JSON=grade/design.json WORK=$(GRADE_DIR)/probes sh scripts/bench_probes.sh
 	SIM="$(SIM_RUN)" SRC=$(GRADE_SRC) WORK=$(GRADE_DIR)/bench_netlist PERIOD_NS=1.176 sh scripts/bench_netlist.sh \
 	  $(GRADE_LAYOUT_DIR)/12_final.v $(GRADE_DIR)/scan/models $(GRADE_RATED_RUNS)
+
+# The same checks at the grade's own period. grade/tb_1ghz.patch moves the latency check's
+# rated period and the reset check's clk to 1.000 ns in a copy of the grade's sources, so
+# the copy that sign-off reads stays as release 1.2 has it.
+GRADE_OWN_DIR := $(GRADE_DIR)/own_period
+GRADE_OWN_SRC := $(GRADE_OWN_DIR)/src
+GRADE_OWN_PERIOD := 1.000
+
+$(GRADE_OWN_SRC)/patched.sum: $(GRADE_SRC)/patched.sum grade/tb_1ghz.patch scripts/reset_xcheck.sh $(wildcard sim/*.v)
+	@rm -rf $(GRADE_OWN_SRC)
+	@mkdir -p $(GRADE_OWN_SRC)/scripts && cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb sim $(GRADE_OWN_SRC)/
+	@cp scripts/reset_xcheck.sh $(GRADE_OWN_SRC)/scripts/
+	@patch -s -d $(GRADE_OWN_SRC) -p1 -i $(CURDIR)/grade/tb_1ghz.patch
+	@cp $< $@
+
+# The probe script puts +period_ns=1.176 after the simulator command, and the first plusarg
+# of a name wins, so the command carries the grade's period. Every run must log it, and the
+# ring run must have held some frames to the latency bounds, on the RTL and on the netlist.
+ring_bounded = n=$$(sed -n 's/^ring latency bounds checked on \([0-9]*\) frames$$/\1/p' $(1)); echo "$(1): $${n:-no} frames held to the bounds"; \
+  [ "$${n:-0}" -gt 0 ] || { echo "grade-own-period-bench: FAIL, no frame of $(1) was held to the latency bounds"; exit 1; }
+grade-own-period-bench: $(GRADE_OWN_SRC)/patched.sum
+	SIM="$(SIM_RUN) +period_ns=$(GRADE_OWN_PERIOD)" SRC=$(GRADE_OWN_SRC) DESIGN_JSON=grade/design.json \
+	  WORK=$(GRADE_OWN_DIR)/probes sh scripts/bench_probes.sh
+	@if grep -L "clk $(GRADE_OWN_PERIOD) ns" $(GRADE_OWN_DIR)/probes/test_*.log | grep .; then \
+	  echo "grade-own-period-bench: these runs were not at $(GRADE_OWN_PERIOD) ns"; exit 1; fi
+	@$(call ring_bounded,$(GRADE_OWN_DIR)/probes/test_ring.log)
+	SIM="$(SIM_RUN)" SRC=$(GRADE_OWN_SRC) WORK=$(GRADE_OWN_DIR)/bench_netlist PERIOD_NS=$(GRADE_OWN_PERIOD) sh scripts/bench_netlist.sh \
+	  $(GRADE_LAYOUT_DIR)/12_final.v $(GRADE_DIR)/scan/models $(GRADE_RATED_RUNS)
+	@$(call ring_bounded,$(GRADE_OWN_DIR)/bench_netlist/test_ring.log)
+
+# The count must fail where the bounds do not apply: the patched bench's ring run at 1.176 ns.
+.PHONY: grade-own-period-miss
+grade-own-period-miss: $(GRADE_OWN_SRC)/patched.sum
+	@SIM="$(SIM_RUN)" SRC=$(GRADE_OWN_SRC) WORK=$(GRADE_OWN_DIR)/miss PERIOD_NS=1.176 sh scripts/bench_netlist.sh \
+	  $(GRADE_LAYOUT_DIR)/12_final.v $(GRADE_DIR)/scan/models +test=ring
+	@if ( $(call ring_bounded,$(GRADE_OWN_DIR)/miss/test_ring.log) ); then \
+	  echo "grade-own-period-miss: the count passed at 1.176 ns"; exit 1; fi
+
+# The copy of the reset script finds the patched testbench beside it, so its inputs and its
+# work folder are given as absolute paths.
+grade-own-period-xcheck: $(GRADE_OWN_SRC)/patched.sum
+	SIM="$(SIM_RUN)" WORK=$(CURDIR)/$(GRADE_OWN_DIR)/reset_xcheck sh $(GRADE_OWN_SRC)/scripts/reset_xcheck.sh
+	SIM="$(SIM_RUN)" WORK=$(CURDIR)/$(GRADE_OWN_DIR)/reset_xcheck_final sh $(GRADE_OWN_SRC)/scripts/reset_xcheck.sh \
+	  $(abspath $(GRADE_OWN_SRC)/rtl/crux_ebc_pkg.sv $(GRADE_LAYOUT_DIR)/12_final.v $(wildcard $(GRADE_DIR)/scan/models/*.v) \
+	  sim/fakeram_256x64.v sim/fakeregfile_128x64.v)
 
 # The grade's own flow runs in a sub-make whose LAYOUT_DIR is the grade's, which must not
 # see the grade's sign-off rules as those of its own level.
@@ -587,6 +633,8 @@ $(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff_func.done $(GRADE_
 	WORK=$(GRADE_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(GRADE_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) grade-reset-xcheck
 	$(MAKE) grade-rated-bench
+	$(MAKE) grade-own-period-bench
+	$(MAKE) grade-own-period-xcheck
 	$(MAKE) grade-check-floorplan
 	python3 scripts/check_targets.py --netlist $(GRADE_LAYOUT_DIR)/12_final.v --def $(GRADE_LAYOUT_DIR)/1_floorplan.def \
 	  --utilization $(GRADE_UTILIZATION) --outline-def $(GRADE_OUTLINE) --lef $(TECH_LEF) $(CELL_LEFS) \
