@@ -20,6 +20,9 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 LAYOUT_VERSION = $(LAYOUT_TOOL) -version
 # Routed hold repair of release 1.0's hold stage, a command of laypnr's own
 export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+# Setup repair behind the clock tree limited to failing paths, an option of laypnr's own,
+# for a level whose settings ask for it (the four-lane derivative)
+export FEW_CELLS_HOOK := tools/few_cells.tcl
 # Model step of the hand-off for a level whose paths from the ports pass a gate with two
 # inputs on one net, which laypnr would otherwise time as switching together
 SEPARATE_INPUTS_HOOK := tools/separate_inputs.tcl
