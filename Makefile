@@ -117,7 +117,7 @@ $(eval $(call layout_stage,5_spare_cells,spare_cells,$(LAYOUT_DIR)/5_scan_stitch
 endif
 $(eval $(call layout_stage,6_detail_place,detail_place,$(PLACE_INPUT_DB)))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.odb))
-$(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb))
+$(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb $(FEW_CELLS_HOOK)))
 $(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.odb))
 $(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTED_REPAIR_HOOK)))

@@ -14,6 +14,11 @@ set routed_repair_hook ""
 # one of 12 um for the intake and output assembler at the side spans.
 set lane_channels {16.0 12.0}
 
+# The setup repair behind the clock tree resizes only cells of failing paths. With the
+# spare cells its sizing pass otherwise resized 11,201 cells of paths that met, 7,750 of
+# them to other thresholds, and setup at sign-off fell from +86.1 to +47.6 ps.
+set repair_few_cells 1
+
 # Spare cells
 # Islands on a coarse grid over the standard-cell area, and on a finer one around the
 # units where changes of function land. Each island holds the mix below (kind, master,
