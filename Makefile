@@ -809,6 +809,19 @@ $(call signoff_pair,$(GRADE_LAYOUT_DIR)): | $(call signoff_pair,$(ECO_LAYOUT_DIR
 $(call signoff_pair,$(FOUR_LAYOUT_DIR)): | $(call signoff_pair,$(GRADE_LAYOUT_DIR))
 endif
 
+# Release 1.4: a metal-only ECO on the four-lane derivative's routed base, level
+# crux_ebc_4lane_eco1. Its patches, stages and checks are in metal_eco/.
+METAL := crux_ebc_4lane_eco1
+METAL_DIR := build/$(METAL)
+METAL_SRC := $(METAL_DIR)/src
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_LAYOUT_DIR := $(METAL_DIR)/layout
+export METAL_LAYOUT_DIR
+
+include metal_eco/source.mk
+include metal_eco/bench.mk
+include metal_eco/layout.mk
+
 # Release 1.3's own build of what release 1.4 must leave as it was: the three-lane levels'
 # final DEFs and the derivative's floorplan. The derivative's final DEF must differ, since
 # it now holds the spare cells.
