@@ -66,9 +66,13 @@ levels_lane() {
   step grade-early signoff run signoff/crux_ebc_1ghz.toml --early build/crux_ebc_1ghz/synth/crux_ebc.v -j "$jobs"
 }
 
-# Model, unit benches and release 1.0's RTL
+# Model, unit benches and release 1.0's RTL, then the metal-only ECO level
 rtl_lane() {
   local lane=3-rtl
+  # The derivative's patched sources come first, so that the four-lane steps of the
+  # layout lane and the ECO level's steps below only read them.
+  step four-lane-source make four-lane-source
+
   step model python3 model/check_model.py
   step cases python3 model/gen_cases.py --check
   step openjpeg python3 model/check_openjpeg.py
@@ -82,6 +86,13 @@ rtl_lane() {
   # Sign-off: lock, design, bench, coverage and mutants on the RTL. It comes last in its lane,
   # so that its mutants overlap the ECO level's as little as possible.
   step signoff-function signoff run signoff/crux_ebc.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/signoff-function"
+
+  # Release 1.4 metal-only ECO level: its patched sources and their synthesis, the bench on
+  # its RTL, and early sign-off of that synthesis. Its layout starts from the derivative's
+  # routed base, which CI does not build.
+  step metal-eco-synth make metal-eco-synth
+  step metal-eco-function signoff run signoff/crux_ebc_4lane_eco1.toml --only lock,design,bench -j "$jobs" --out "$out/metal-eco-function"
+  step metal-eco-early signoff run signoff/crux_ebc_4lane_eco1.toml --early build/crux_ebc_4lane_eco1/synth/crux_ebc.v -j "$jobs"
 }
 
 # Lanes side by side
