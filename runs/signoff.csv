@@ -90,20 +90,20 @@ crux_ebc_4lane-func,bench_lanes,4
 crux_ebc_4lane-func,bench_samples_per_kcycle,868
 crux_ebc_4lane-func,bench_shift_from_ns,325
 crux_ebc_4lane-func,bench_shift_to_ns,2325
-crux_ebc_4lane-func,cell_area_um2,12006.5
+crux_ebc_4lane-func,cell_area_um2,12119.7
 crux_ebc_4lane-func,core_area_um2,32279.1
 crux_ebc_4lane-func,die_area_um2,33081.1
 crux_ebc_4lane-func,excepted_endpoints,630
 crux_ebc_4lane-func,exceptions,12
-crux_ebc_4lane-func,hold_slack_ns,0.01595
+crux_ebc_4lane-func,hold_slack_ns,0.014559
 crux_ebc_4lane-func,lane_samples_per_kcycle,217
 crux_ebc_4lane-func,max_delays_ns,1.176
 crux_ebc_4lane-func,period_ns,1.176
-crux_ebc_4lane-func,power_mw,80.6434
-crux_ebc_4lane-func,setup_slack_ns,0.086069
+crux_ebc_4lane-func,power_mw,80.668
+crux_ebc_4lane-func,setup_slack_ns,0.077025
 crux_ebc_4lane-func,synth_cells,71708
 crux_ebc_4lane-func,timed_endpoints,60952
-crux_ebc_4lane-func,wire_length_um,480052
+crux_ebc_4lane-func,wire_length_um,481060
 crux_ebc_4lane-shift,bench_block_cycles,5025
 crux_ebc_4lane-shift,bench_busy_from_ns,1518
 crux_ebc_4lane-shift,bench_busy_to_ns,17688
@@ -111,20 +111,20 @@ crux_ebc_4lane-shift,bench_lanes,4
 crux_ebc_4lane-shift,bench_samples_per_kcycle,868
 crux_ebc_4lane-shift,bench_shift_from_ns,325
 crux_ebc_4lane-shift,bench_shift_to_ns,2325
-crux_ebc_4lane-shift,cell_area_um2,12006.5
+crux_ebc_4lane-shift,cell_area_um2,12119.7
 crux_ebc_4lane-shift,core_area_um2,32279.1
 crux_ebc_4lane-shift,die_area_um2,33081.1
 crux_ebc_4lane-shift,excepted_endpoints,630
 crux_ebc_4lane-shift,exceptions,12
-crux_ebc_4lane-shift,hold_slack_ns,0.01595
+crux_ebc_4lane-shift,hold_slack_ns,0.014559
 crux_ebc_4lane-shift,lane_samples_per_kcycle,217
 crux_ebc_4lane-shift,max_delays_ns,1.176
 crux_ebc_4lane-shift,period_ns,1.176
-crux_ebc_4lane-shift,power_mw,48.2445
-crux_ebc_4lane-shift,setup_slack_ns,0.086069
+crux_ebc_4lane-shift,power_mw,48.2717
+crux_ebc_4lane-shift,setup_slack_ns,0.077025
 crux_ebc_4lane-shift,synth_cells,71708
 crux_ebc_4lane-shift,timed_endpoints,60952
-crux_ebc_4lane-shift,wire_length_um,480052
+crux_ebc_4lane-shift,wire_length_um,481060
 crux_ebc_eco1-func,bench_block_cycles,5025
 crux_ebc_eco1-func,bench_busy_from_ns,1217
 crux_ebc_eco1-func,bench_busy_to_ns,18305
