@@ -140,10 +140,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["M8", "V8", "M9"]
 reason = "M8 and M9 carry only the supply straps under the bumps, and the new wires stay on M7 and below, so those masks are reused"
 
-# The ECO's own figures. No cell is added, removed, moved or resized. The plan counts about
-# 30 rerouted nets (about 20 for idle, 10 for the revision bits, tie nets included), and
-# the bound is twice that, since the specification recounts them from the gate-level
-# mapping.
+# The ECO's own figures. No cell is added, removed, moved or resized. The bound on nets
+# routed again is twice the plan's count of about 30. The specification's gate-level
+# mapping counts 56, tie nets included, since idle has 15 source nets.
 [[goal]]
 figure = "cells_added"
 max = 0
