@@ -31,7 +31,8 @@ step() {
   fi
 }
 
-# Release 1.0 layout through global placement, its checks, then the four-lane level
+# Release 1.0 layout through global placement, its checks, then the four-lane level and the
+# periphery's unit bench
 layout_lane() {
   local lane=1-layout
   step layout make ci-flow
@@ -47,6 +48,10 @@ layout_lane() {
   step four-lane-function signoff run signoff/crux_ebc_4lane.toml --only lock,design,bench -j "$jobs" --out "$out/four-lane-function"
   step four-lane-bench-probes make four-lane-bench-probes
   step four-lane-early signoff run signoff/crux_ebc_4lane.toml --early build/crux_ebc_4lane/synth/crux_ebc.v -j "$jobs"
+
+  # The periphery's unit bench runs here, so that the RTL lane's ECO steps do not make it
+  # the longest lane.
+  step unit-periphery bash tests/unit/periphery_run.sh
 }
 
 # Patched levels of releases 1.1 and 1.2
@@ -79,7 +84,6 @@ rtl_lane() {
 
   step unit-pass-engine bash tests/unit/run_pass_engine.sh
   step unit-lane bash tests/unit/run_lane.sh
-  step unit-periphery bash tests/unit/periphery_run.sh
   step bench-probes make bench-probes
   step reset-xcheck make reset-xcheck
 
