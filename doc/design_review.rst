@@ -506,7 +506,8 @@ each fix.
        passes through.
      - minor
      - The new gates are qualified by the node's own local-read select.
-     - The ECO bench's ``ID`` read and the ring runs of the locked bench.
+     - The ECO bench's ``ID`` reads, its check that other nodes' ``ID``
+       frames pass the node unchanged, and the ring runs of the locked bench.
    * - M8
      - The release run's memory and CI's time were not planned. Run 15
        peaked at 44.4 of 47 GB when the derivative's pair (about 36 GB)

@@ -1031,3 +1031,248 @@ the staggered-shift flush of all 32 chains, the four-state reset check, the
 clock report and the target checks (SLVT share, drop per rail and workload,
 starting utilization, core ratio, chain lengths and lane count) run on the
 derivative as on release 1.0.
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+The four-lane derivative goes to tapeout for the SoC's channels, so a late
+change of function must be possible in metal alone. Release 1.4 puts islands
+of spare cells into the derivative's base (level ``crux_ebc_4lane``) and
+makes a first metal-only ECO on that routed base (level
+``crux_ebc_4lane_eco1``). The base keeps release 1.3's RTL, constraints,
+outline, pins and floorplan, and its floorplan stage writes the same database
+byte for byte. Releases 1.0 to 1.2 are unchanged.
+
+Spare-cell islands
+~~~~~~~~~~~~~~~~~~
+
+A stage between the scan stitch and detailed placement makes the islands. It
+runs only where the level's settings give a spare mix, so the three-lane
+levels' stages do what they did before. Each island holds the same 21 cells,
+all RVT at small drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per island
+     - Inputs tied to
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - 2 each
+     - low
+   * - ``nand2``, ``and2``
+     - ``NAND2x1``, ``AND2x2``
+     - 2 each
+     - high
+   * - ``nor2``, ``or2``
+     - ``NOR2x1``, ``OR2x2``
+     - 2 each
+     - low
+   * - ``aoi22``, ``ao22``
+     - ``AOI22x1``, ``AO22x1``
+     - 1 each
+     - high
+   * - ``oai22``, ``xor2``, ``xnor2``
+     - ``OAI22x1``, ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - low
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 2
+     - low (clock and data)
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - (drive the ties)
+
+The kit has no 2-to-1 multiplexer, so an ``AO22`` with one of the inverters
+stands in for one. Every input of a NAND2, AND2, AOI22 or AO22 sits on the
+island's tie-high net and every other input on its tie-low net, so no spare
+toggles. Outputs are left open. An island is 2.377 um2
+in five rows of at most 2.16 um.
+
+The islands lie on a grid over the standard-cell area. The core spans (1.08,
+1.08) to (227.93, 143.37) um. Each half beside the 16 um feedthrough column is
+105.4 um wide and takes round(105.4 / 30) = 4 columns at a 30 um pitch,
+centred in the half (x = 8.79, 38.79, 68.79, 98.79, 130.22, 160.22, 190.22
+and 220.22 um), and the 142.3 um core height takes round(142.3 / 30) = 5 rows (y = 12.22 to
+132.22 um).
+Of the 40 spots, 24 are clear of the 12 macros with their 5 um pin clearance
+and of the feedthrough column. Four closer zones add islands where changes of
+function land: the box of the middle 90% of the cells of the core registers,
+the ring node, the intake and the output assembler, with a 5 um margin, gets a
+15 um lattice, and a spot within 11.25 um of an island already taken is left
+out. That adds 2, 2, 3 and 2 islands. Each island then moves up to 3 um to the
+least crowded footprint near its spot, so that legalization disturbs few
+placed cells. The islands are named by grid row and column (``r2c3``) or by
+zone, row and column (``z1r0c1``), and each cell by island, kind and index
+(``spare_r2c3_nand2_0``), so an ECO finds them by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - islands
+     - 33 (24 on the grid, 9 in the zones)
+   * - spare cells
+     - 693 (21 an island)
+   * - spare cell area
+     - 78.4 um2, 0.65% of the final 12,111.6 um2 of standard cells
+   * - starting utilization
+     - unchanged (the synthesized cells and macros over the core)
+
+Gates and tie cells are ``dont_touch`` in the database, because repair would
+otherwise remove gates whose outputs are open and would rebuffer or merge the
+tie nets. The flops are left free, because the tree builder stops at a
+``dont_touch`` flop. Their clock and data pins sit on the tie-low net, so they
+are no sink of any clock tree. The stage runs after the scan stitch, so no
+spare is on a chain and the chains stay at 459 and 460 flops.
+``scripts/check_spares.py`` counts the spares on the final DEF by island and
+kind, checks each input on its own island's tie and each output open, and
+fails if any spare of the stage's list is missing.
+
+The spares move about 1% of the cell area, which is enough to change the
+choices of the setup repair behind the clock tree. In the first build with
+spares its sizing pass, which also resizes paths that met, resized 11,201
+cells, and setup at sign-off fell from +86.1 to +47.6 ps. The derivative's
+settings therefore hold that repair to the cells of failing paths, as the
+global-route stage's repair already is, and the base then signs off at
++77.0 ps with hold at +14.6 ps (``runs/17_spare_base.rst``).
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO level ``crux_ebc_4lane_eco1`` adds two changes that the SoC's power
+manager asks for once the base layers are committed, both in spares and metal
+alone. ``STATUS`` bit 9 ``idle`` reads 1 when every block whose last beat was
+taken has left the codestream port, and the low byte of ``ID`` becomes metal
+revision 0x02 (``0xEBC0_0402``). The interface document gives their exact
+behaviour and the drain procedure.
+
+The RTL change is ``metal_eco/rtl.patch`` on the derivative's build copy. It
+exports the terms that ``idle`` needs and forms, with no register of its own,
+
+.. code-block:: systemverilog
+
+   idle = ~(block_handoff | (|lane_entering) | (|lane_busy) | out_valid);
+
+where ``block_handoff`` covers a block from the edge that takes its last beat
+(the next value of ``block_accepted``) through ``block_accepted`` to the
+descriptor flags ``block_valid``, and ``lane_entering`` is each lane's entry
+register ``entry_block_valid``. On its way from the intake to a lane a block
+is seen at the input of ``block_accepted`` and in three registers before the
+lane's busy bit takes it over, so with four lanes and the output queue
+``idle`` needs 15 source nets. No existing net already ORs any two of them.
+
+The patched RTL is synthesized with the derivative's script as the reference
+of equivalence. The ECO itself is ``metal_eco/logic.tcl``, a script of
+database commands on the base's final database. ``metal_eco/map_nets.py``
+finds each source net in the base's final netlist by register name and
+function (flops have only ``QN``, so most nets are inverted terms), and the
+script takes for each gate the nearest free spare of its kind, clears
+``dont_touch`` on exactly the spares it takes, moves their inputs from the
+ties to the nets and connects their outputs. It adds, removes, moves and
+resizes no cell, and checks that at its end.
+
+.. list-table:: Gate-level mapping (base of run 17)
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Island
+     - Function
+   * - ``intake_taken``
+     - NOR2
+     - ``r2c1``
+     - no block at the intake's last beat or in ``block_accepted``
+   * - ``west_descriptors``, ``west_intake``, ``west_lanes``, ``west_quiet``
+     - AND2, NAND2, NAND2, NOR2
+     - ``z2r1c3``
+     - descriptors of lanes 0 and 2, then the west half quiet
+   * - ``lane0_quiet``, ``lane2_quiet``
+     - NOR2, NOR2
+     - ``r3c2``, ``z1r0c1``
+     - lane entry register and busy bit of lanes 0 and 2
+   * - ``lane1_quiet``, ``lane3_quiet``
+     - NOR2, NOR2
+     - ``r3c5``, ``z3r0c3``
+     - the same for lanes 1 and 3
+   * - ``east_descriptors``, ``lane3_intake``
+     - AND2, NAND2
+     - ``r2c4``
+     - descriptors of lanes 1 and 3 with lane 3
+   * - ``lane1_output``
+     - NAND2
+     - ``z3r1c3``
+     - lane 1 with the output queue
+   * - ``east_quiet``
+     - NOR2
+     - ``z3r0c3``
+     - the east half quiet
+   * - ``any_block``, ``status_idle``
+     - NAND2, OAI22
+     - ``r2c3``
+     - some block on its way; bit 9 of the read data with ``idle`` on a
+       ``STATUS`` read, into the read-data register's select gate
+   * - ``local_frame``, ``id_read``
+     - NAND2, NAND2
+     - ``r2c3``, ``r2c2``
+     - the node's own local-read select: a complete frame for this node,
+       a read, address 0x00
+   * - ``id_bit0``, ``id_load``, ``id_bit1``
+     - AO22, NOR2, OR2
+     - ``r2c3``
+     - ``ID`` bit 0 cleared and bit 1 set on that select alone
+
+The 20 gates come from 10 islands. ``ID`` is returned by the ring node itself,
+which loads it into its frame register ``data_low``, the register that passing
+and returning frames load too. The revision gates therefore act on the D pins
+of ``data_low[0]`` and ``data_low[1]`` and are qualified by the node's own
+local-read select, never by the address alone.
+
+The ECO changes 56 nets: the 15 source nets of ``idle`` and the two
+``STATUS`` decode nets of the read path, 4 nets of the local-read select, the
+two old D nets of ``data_low[0]`` and ``[1]`` and the old bit-9 net of the
+read path, the 20 new gate outputs and 12 tie nets that lose loads. The plan's
+figure of about 30 assumed about eight source nets. The level's goal of at
+most 60 nets routed again stays twice the plan's count, which these 56 meet.
+
+Routing holds every other wire. In a scratch session read from the DEF every
+unchanged net becomes special with its own shapes, only the 56 nets are
+routed, from M2 up to the lowest top layer that leaves no violation, and their
+wiring is spliced into the patched DEF. The clock nets' wires are compared from
+end to end with the base's and must be equal. Sign-off's ``[frozen]`` table
+holds ports, pins, pin order, outline, clock tree, placement and the base
+layers to the base's final database, and the layers M8, V8 and M9 as well.
+
+Timing and power of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell is sized, so the new paths must meet timing with the spares where
+they stand. The ``idle`` tree puts up to five new gates in a row, and the
+ECO's 56 nets take 1,230 um of new wire on M2 and M3, the longest 110 um (the
+intake's ``block_accepted``, carried to the west half's gate). It feeds a
+read path that had about 490 ps of setup slack at SS, and the revision gates
+add two levels in front of ``data_low``, whose paths had over 800 ps. Hold on
+these paths is set by the existing registers and the new gates' delay, so it
+can only grow. Run 18 measured +282.9 ps of setup on the ``idle`` path and over
++718 ps on the revision paths at SS, and 54.1 ps or more of hold on them at FF
+(``runs/18_metal_eco.rst``). The ECO adds no switching logic that toggles with the data
+beyond 20 small gates, so power and drop stay the base's within rounding, and
+sign-off judges them again on the ECO's database.
+
+Verification of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base runs every check of release 1.3 and the spare count. The ECO level
+runs its bench patch on the patched RTL and on its final netlist, its probe
+build, both hand-made mutants, the bench on the derivative's own RTL (which
+must fail), equivalence of the logic stage's netlist with the patched RTL,
+the staggered-shift flush of all 32 chains on its final netlist, the
+four-state reset check with ``idle`` among the signals that must be known and
+1 after reset, the target checks, the wire comparison, the GDS layer
+comparison and the view check, and sign-off with its ``[frozen]`` table and
+goals. ``tb/README.rst`` describes the bench patch.

@@ -118,6 +118,7 @@ $(METAL_LAYOUT_DIR)/signoff.done: $(METAL_LAYOUT_DIR)/signoff_func.done $(METAL_
 	$(MAKE) metal-eco-mutant-check
 	$(MAKE) metal-eco-bench-miss
 	$(MAKE) metal-eco-check-spares
+	$(MAKE) metal-eco-logic-check
 	python3 scripts/check_targets.py --netlist $(METAL_LAYOUT_DIR)/final.v --def $(METAL_BASE_DIR)/1_floorplan.def \
 	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(METAL)-func/report.json --report build/signoff/$(METAL)-shift/report.json
