@@ -11,8 +11,9 @@ clock roots and port budgets are release 1.0's, so a parent built on release
 1.0's views needs only the new views. Figures come from run 10
 (``runs/10_release.rst``), the release run of ``make signoff`` for both
 levels, and describe release 1.1 unless they name release 1.0. Release 1.2
-adds a 1 GHz grade in the same outline and pins, and release 1.3 a four-lane
-derivative in an outline of its own, each described in its own section
+adds a 1 GHz grade in the same outline and pins, release 1.3 a four-lane
+derivative in an outline of its own, and release 1.4 spare cells in that
+derivative and a metal-only ECO on it, each described in its own section
 below.
 
 Outline and pins
@@ -556,6 +557,84 @@ levels' maps.
 derivative's constraints, one timing model per mode and corner, the abstract
 and the scan description. ``make four-lane-check-views`` holds them to each
 other and the abstract's pins to the derivative's final DEF.
+
+Release 1.4: spare cells and the metal-only ECO
+-----------------------------------------------
+
+Release 1.4's derivative ``crux_ebc_4lane`` is release 1.3's with 693 spare
+cells in 33 islands of 21 cells, 24 on a 30 um grid over the standard-cell
+area and 9 closer to the core registers, the ring node, the intake and the
+output assembler (``doc/specification.rst``, Release 1.4). The outline, pins,
+pin order, port budgets, clocks and bumps are release 1.3's, and its floorplan
+database is byte for byte release 1.3's, so the abstract's pins and the spans
+above do not change. Each spare is named by island, kind and index
+(``spare_r2c3_nand2_0``), its inputs sit on its island's tie cells and its
+outputs are open. Gates and ties carry ``dont_touch`` in the database, so a
+later ECO clears it on the spares that it takes. Figures come from run 17
+(``runs/17_spare_base.rst``).
+
+The ECO level ``crux_ebc_4lane_eco1`` is that base with ``STATUS.idle`` and
+metal revision 0x02 made from 20 of the spares and new wires alone. Its cells,
+their places, the pins, the outline, the clock tree and the layers M8, V8 and
+M9 are the base's, so a parent swaps in new masks and new timing models, and
+the abstract stays the base's (``make metal-eco-check-views`` holds its pins
+to the base's final DEF). Figures come from run 18
+(``runs/18_metal_eco.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4 base
+     - Release 1.4 ECO
+   * - ``ID``
+     - ``0xEBC0_0401``
+     - ``0xEBC0_0401``
+     - ``0xEBC0_0402``
+   * - ``STATUS`` bit 9
+     - 0
+     - 0
+     - ``idle``
+   * - spare cells (free)
+     - none
+     - 693
+     - 673
+   * - masks that differ from the base
+     - (none)
+     - (none)
+     - M2 to M7 and V1 to V6
+   * - ``clk`` insertion at the port registers, SS / FF
+     - 300 / 183 ps
+     - 306 / 185 ps
+     - 306 / 185 ps
+   * - port registers from their mean, SS / FF (clock report)
+     - 16.2 / 9.6 ps
+     - 19.2 / 9.6 ps
+     - 19.2 / 9.6 ps
+   * - functional peak power, drop VDD and VSS
+     - 80.6 mW, 1.57% and 1.34%
+     - 80.7 mW, 1.57% and 1.34%
+     - 80.7 mW, 1.57% and 1.34%
+   * - scan shift power, drop VDD and VSS
+     - 48.2 mW, 0.94% and 0.66%
+     - 48.3 mW, 0.94% and 0.66%
+     - 48.3 mW, 0.94% and 0.66%
+
+The ECO reroutes 56 nets on M2 and M3 only. The old wires of the 12 source
+nets that it extends also ran on M4 to M7, and they are removed where the new
+route replaces them, which is why those masks and their vias differ as well.
+M1 keeps its geometry. A later metal ECO on this base can start from the ECO
+level's database, whose free spares stay on their ties.
+
+The parent drains the block before a reset of the core domain alone or a
+change of the quantizer's source: it writes ``CONTROL.hold`` at 1, reads
+``STATUS`` until ``idle`` reads 1, and then resets the core or changes the
+source. No coded block is cut off that way, and a block that the intake had
+taken in part waits at the intake and completes once ``hold`` is cleared. The
+block's ``clk`` must keep running throughout: ring accesses above 0x01 wait
+for the core clock, and both feedthrough stages run on it. Software tells the
+two layouts apart by the low byte of ``ID``.
 
 What the block assumes of its neighbours
 ----------------------------------------

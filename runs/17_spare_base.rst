@@ -84,7 +84,7 @@ Sign-off
 The record check is not applicable under ``--record``, which renews the
 derivative's rows of ``runs/signoff.csv``. The hand-off views of this base
 pass their check (``make four-lane-check-views``, largest difference of a
-timing model 0.6 ps).
+timing model 1.0 ps).
 
 Release 1.3's outputs
 ---------------------

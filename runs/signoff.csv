@@ -125,6 +125,48 @@ crux_ebc_4lane-shift,setup_slack_ns,0.077025
 crux_ebc_4lane-shift,synth_cells,71708
 crux_ebc_4lane-shift,timed_endpoints,60952
 crux_ebc_4lane-shift,wire_length_um,481060
+crux_ebc_4lane_eco1-func,bench_block_cycles,5025
+crux_ebc_4lane_eco1-func,bench_busy_from_ns,1518
+crux_ebc_4lane_eco1-func,bench_busy_to_ns,17688
+crux_ebc_4lane_eco1-func,bench_lanes,4
+crux_ebc_4lane_eco1-func,bench_samples_per_kcycle,868
+crux_ebc_4lane_eco1-func,bench_shift_from_ns,325
+crux_ebc_4lane_eco1-func,bench_shift_to_ns,2325
+crux_ebc_4lane_eco1-func,cell_area_um2,12119.7
+crux_ebc_4lane_eco1-func,core_area_um2,32279.1
+crux_ebc_4lane_eco1-func,die_area_um2,33081.1
+crux_ebc_4lane_eco1-func,excepted_endpoints,630
+crux_ebc_4lane_eco1-func,exceptions,12
+crux_ebc_4lane_eco1-func,hold_slack_ns,0.014763
+crux_ebc_4lane_eco1-func,lane_samples_per_kcycle,217
+crux_ebc_4lane_eco1-func,max_delays_ns,1.176
+crux_ebc_4lane_eco1-func,period_ns,1.176
+crux_ebc_4lane_eco1-func,power_mw,80.6694
+crux_ebc_4lane_eco1-func,setup_slack_ns,0.077025
+crux_ebc_4lane_eco1-func,synth_cells,72374
+crux_ebc_4lane_eco1-func,timed_endpoints,60952
+crux_ebc_4lane_eco1-func,wire_length_um,481855
+crux_ebc_4lane_eco1-shift,bench_block_cycles,5025
+crux_ebc_4lane_eco1-shift,bench_busy_from_ns,1518
+crux_ebc_4lane_eco1-shift,bench_busy_to_ns,17688
+crux_ebc_4lane_eco1-shift,bench_lanes,4
+crux_ebc_4lane_eco1-shift,bench_samples_per_kcycle,868
+crux_ebc_4lane_eco1-shift,bench_shift_from_ns,325
+crux_ebc_4lane_eco1-shift,bench_shift_to_ns,2325
+crux_ebc_4lane_eco1-shift,cell_area_um2,12119.7
+crux_ebc_4lane_eco1-shift,core_area_um2,32279.1
+crux_ebc_4lane_eco1-shift,die_area_um2,33081.1
+crux_ebc_4lane_eco1-shift,excepted_endpoints,630
+crux_ebc_4lane_eco1-shift,exceptions,12
+crux_ebc_4lane_eco1-shift,hold_slack_ns,0.014763
+crux_ebc_4lane_eco1-shift,lane_samples_per_kcycle,217
+crux_ebc_4lane_eco1-shift,max_delays_ns,1.176
+crux_ebc_4lane_eco1-shift,period_ns,1.176
+crux_ebc_4lane_eco1-shift,power_mw,48.2772
+crux_ebc_4lane_eco1-shift,setup_slack_ns,0.077025
+crux_ebc_4lane_eco1-shift,synth_cells,72374
+crux_ebc_4lane_eco1-shift,timed_endpoints,60952
+crux_ebc_4lane_eco1-shift,wire_length_um,481855
 crux_ebc_eco1-func,bench_block_cycles,5025
 crux_ebc_eco1-func,bench_busy_from_ns,1217
 crux_ebc_eco1-func,bench_busy_to_ns,18305
