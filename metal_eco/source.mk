@@ -24,6 +24,12 @@ $(METAL_SRC)/patched.sum: $(METAL_SRC)/inputs.sum
 metal-eco-synth: metal-eco-source
 	@$(FOUR_MAKE) synth SYNTH_DIR=$(METAL_SYNTH_DIR) RTL_FILES="$(METAL_RTL_FILES)"
 
+# The base's final database, netlist, DEF and GDS come from the derivative's own flow,
+# which runs in a sub-make of its own.
+ifneq ($(LAYOUT_DIR),$(FOUR_LAYOUT_DIR))
+$(addprefix $(FOUR_LAYOUT_DIR)/,12_final.odb 12_final.def 12_final.v $(DESIGN).gds): four-lane ;
+endif
+
 # Logic stage on the derivative's final database
 # Spare gates take the new logic. The stage adds, removes, moves and resizes no cell, and
 # writes the nets whose connections changed, which the routing stage routes.
