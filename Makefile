@@ -196,10 +196,23 @@ $(LAYOUT_DIR)/signoff.sum: $(FINAL_GDS) $(CLOCK_REPORT) FORCE
 $(eval $(call signoff_variant,$(LAYOUT_DIR),$(SIGNOFF_CONFIG),func,))
 $(eval $(call signoff_variant,$(LAYOUT_DIR),$(SIGNOFF_CONFIG),shift,$(SHIFT_VARIANT)))
 
-$(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff_func.done $(LAYOUT_DIR)/signoff_shift.done
-	@rm -f $@
+# A level's checks on its final netlist and layout need no sign-off report, so they run
+# as soon as its layout is done, and record their status for the level's sign-off rule,
+# which then adds the target checks on the reports. In make signoff the four-lane levels'
+# sign-off runs wait for every level's checks and views, so that nothing runs beside them.
+.PHONY: checks-$(DESIGN) checks-run-$(DESIGN)
+checks-$(DESIGN): $(LAYOUT_DIR)/signoff.sum
+	@rm -f $(LAYOUT_DIR)/checks.status
+	@$(MAKE) --no-print-directory checks-run-$(DESIGN); echo $$? > $(LAYOUT_DIR)/checks.status
+checks-run-$(DESIGN):
 	$(MAKE) scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/12_final.v
 	$(MAKE) reset-xcheck-final
+
+level_checks_passed = test "$$(cat $(1)/checks.status 2>/dev/null)" = 0 || { echo "checks of $(2) failed"; exit 1; }
+
+$(LAYOUT_DIR)/signoff.done: $(LAYOUT_DIR)/signoff_func.done $(LAYOUT_DIR)/signoff_shift.done checks-$(DESIGN)
+	@rm -f $@
+	@$(call level_checks_passed,$(LAYOUT_DIR),$(DESIGN))
 	$(MAKE) check-targets TARGET_NETLIST=$(LAYOUT_DIR)/12_final.v REPORTS="build/signoff/$(DESIGN)-func/report.json build/signoff/$(DESIGN)-shift/report.json"
 	@$(call signoff_variants_done,$(LAYOUT_DIR))
 	@touch $@
@@ -491,10 +504,17 @@ signoff-levels: $(ECO_LAYOUT_DIR)/signoff.done
 $(eval $(call signoff_variant,$(ECO_LAYOUT_DIR),$(ECO_CONFIG),func,))
 $(eval $(call signoff_variant,$(ECO_LAYOUT_DIR),$(ECO_CONFIG),shift,$(SHIFT_VARIANT)))
 
-$(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff_func.done $(ECO_LAYOUT_DIR)/signoff_shift.done
-	@rm -f $@
+.PHONY: checks-$(ECO) checks-run-$(ECO)
+checks-$(ECO): $(ECO_LAYOUT_DIR)/signoff.sum
+	@rm -f $(ECO_LAYOUT_DIR)/checks.status
+	@$(MAKE) --no-print-directory checks-run-$(ECO); echo $$? > $(ECO_LAYOUT_DIR)/checks.status
+checks-run-$(ECO):
 	WORK=$(ECO_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) eco-reset-xcheck
+
+$(ECO_LAYOUT_DIR)/signoff.done: $(ECO_LAYOUT_DIR)/signoff_func.done $(ECO_LAYOUT_DIR)/signoff_shift.done checks-$(ECO)
+	@rm -f $@
+	@$(call level_checks_passed,$(ECO_LAYOUT_DIR),$(ECO))
 	python3 scripts/check_targets.py --netlist $(ECO_LAYOUT_DIR)/final.v --def $(LAYOUT_DIR)/1_floorplan.def \
 	  --synth-netlist $(ECO_SYNTH_DIR)/crux_ebc.v --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(ECO)-func/report.json --report build/signoff/$(ECO)-shift/report.json
@@ -628,14 +648,21 @@ signoff-levels: $(GRADE_LAYOUT_DIR)/signoff.done
 $(eval $(call signoff_variant,$(GRADE_LAYOUT_DIR),$(GRADE_CONFIG),func,))
 $(eval $(call signoff_variant,$(GRADE_LAYOUT_DIR),$(GRADE_CONFIG),shift,$(SHIFT_VARIANT)))
 
-$(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff_func.done $(GRADE_LAYOUT_DIR)/signoff_shift.done
-	@rm -f $@
+.PHONY: checks-$(GRADE) checks-run-$(GRADE)
+checks-$(GRADE): $(GRADE_LAYOUT_DIR)/signoff.sum
+	@rm -f $(GRADE_LAYOUT_DIR)/checks.status
+	@$(MAKE) --no-print-directory checks-run-$(GRADE); echo $$? > $(GRADE_LAYOUT_DIR)/checks.status
+checks-run-$(GRADE):
 	WORK=$(GRADE_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(GRADE_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(GRADE_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) grade-reset-xcheck
 	$(MAKE) grade-rated-bench
 	$(MAKE) grade-own-period-bench
 	$(MAKE) grade-own-period-xcheck
 	$(MAKE) grade-check-floorplan
+
+$(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff_func.done $(GRADE_LAYOUT_DIR)/signoff_shift.done checks-$(GRADE)
+	@rm -f $@
+	@$(call level_checks_passed,$(GRADE_LAYOUT_DIR),$(GRADE))
 	python3 scripts/check_targets.py --netlist $(GRADE_LAYOUT_DIR)/12_final.v --def $(GRADE_LAYOUT_DIR)/1_floorplan.def \
 	  --utilization $(GRADE_UTILIZATION) --outline-def $(GRADE_OUTLINE) --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(GRADE)-func/report.json --report build/signoff/$(GRADE)-shift/report.json
@@ -755,14 +782,21 @@ signoff-levels: $(FOUR_LAYOUT_DIR)/signoff.done
 $(eval $(call signoff_variant,$(FOUR_LAYOUT_DIR),$(FOUR_CONFIG),func,))
 $(eval $(call signoff_variant,$(FOUR_LAYOUT_DIR),$(FOUR_CONFIG),shift,$(SHIFT_VARIANT)))
 
-$(FOUR_LAYOUT_DIR)/signoff.done: $(FOUR_LAYOUT_DIR)/signoff_func.done $(FOUR_LAYOUT_DIR)/signoff_shift.done
-	@rm -f $@
+.PHONY: checks-$(FOUR) checks-run-$(FOUR)
+checks-$(FOUR): $(FOUR_LAYOUT_DIR)/signoff.sum
+	@rm -f $(FOUR_LAYOUT_DIR)/checks.status
+	@$(MAKE) --no-print-directory checks-run-$(FOUR); echo $$? > $(FOUR_LAYOUT_DIR)/checks.status
+checks-run-$(FOUR):
 	WORK=$(FOUR_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(FOUR_LAYOUT_DIR)/12_final.v SCAN_CHAIN_LIST=$(FOUR_LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) four-lane-reset-xcheck
 	$(MAKE) four-lane-bench-probes
 	$(MAKE) four-lane-mutant-check
 	$(MAKE) four-lane-check-floorplan
 	$(MAKE) four-lane-check-spares
+
+$(FOUR_LAYOUT_DIR)/signoff.done: $(FOUR_LAYOUT_DIR)/signoff_func.done $(FOUR_LAYOUT_DIR)/signoff_shift.done checks-$(FOUR)
+	@rm -f $@
+	@$(call level_checks_passed,$(FOUR_LAYOUT_DIR),$(FOUR))
 	python3 scripts/check_targets.py --netlist $(FOUR_LAYOUT_DIR)/12_final.v --def $(FOUR_LAYOUT_DIR)/1_floorplan.def \
 	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --report build/signoff/$(FOUR)-func/report.json --report build/signoff/$(FOUR)-shift/report.json

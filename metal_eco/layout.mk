@@ -109,8 +109,11 @@ signoff-levels: $(METAL_LAYOUT_DIR)/signoff.done
 $(eval $(call signoff_variant,$(METAL_LAYOUT_DIR),$(METAL_CONFIG),func,))
 $(eval $(call signoff_variant,$(METAL_LAYOUT_DIR),$(METAL_CONFIG),shift,$(SHIFT_VARIANT)))
 
-$(METAL_LAYOUT_DIR)/signoff.done: $(METAL_LAYOUT_DIR)/signoff_func.done $(METAL_LAYOUT_DIR)/signoff_shift.done
-	@rm -f $@
+.PHONY: checks-$(METAL) checks-run-$(METAL)
+checks-$(METAL): $(METAL_LAYOUT_DIR)/signoff.sum
+	@rm -f $(METAL_LAYOUT_DIR)/checks.status
+	@$(MAKE) --no-print-directory checks-run-$(METAL); echo $$? > $(METAL_LAYOUT_DIR)/checks.status
+checks-run-$(METAL):
 	WORK=$(METAL_DIR)/scan $(MAKE) scan-shift SCAN_NETLIST=$(METAL_LAYOUT_DIR)/final.v SCAN_CHAIN_LIST=$(METAL_BASE_DIR)/scan_chains.txt
 	$(MAKE) metal-eco-reset-xcheck
 	$(MAKE) metal-eco-reset-xcheck-miss
@@ -119,12 +122,16 @@ $(METAL_LAYOUT_DIR)/signoff.done: $(METAL_LAYOUT_DIR)/signoff_func.done $(METAL_
 	$(MAKE) metal-eco-bench-miss
 	$(MAKE) metal-eco-check-spares
 	$(MAKE) metal-eco-logic-check
-	python3 scripts/check_targets.py --netlist $(METAL_LAYOUT_DIR)/final.v --def $(METAL_BASE_DIR)/1_floorplan.def \
-	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --report build/signoff/$(METAL)-func/report.json --report build/signoff/$(METAL)-shift/report.json
 	$(MAKE) metal-eco-compare-wires
 	$(MAKE) metal-eco-gds-diff
 	$(MAKE) metal-eco-gds-diff-miss
+
+$(METAL_LAYOUT_DIR)/signoff.done: $(METAL_LAYOUT_DIR)/signoff_func.done $(METAL_LAYOUT_DIR)/signoff_shift.done checks-$(METAL)
+	@rm -f $@
+	@$(call level_checks_passed,$(METAL_LAYOUT_DIR),$(METAL))
+	python3 scripts/check_targets.py --netlist $(METAL_LAYOUT_DIR)/final.v --def $(METAL_BASE_DIR)/1_floorplan.def \
+	  --ratio 1.6 --lanes 4 --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --report build/signoff/$(METAL)-func/report.json --report build/signoff/$(METAL)-shift/report.json
 	@$(call signoff_variants_done,$(METAL_LAYOUT_DIR))
 	@touch $@
 
@@ -178,7 +185,11 @@ signoff-levels: metal-eco-views
 metal-eco-views: views-release-1.4-eco
 	@test "$$(cat $(VIEWS_STATUS)/release-1.4-eco 2>/dev/null)" = 0 || { echo "views of release-1.4-eco failed"; exit 1; }
 
-# In make signoff the ECO's pair of sign-off runs follows the derivative's.
+# In make signoff the ECO's pair of sign-off runs follows the derivative's, and the
+# derivative's waits for every level's checks and views, so that nothing but the target
+# checks on the reports runs beside the two four-lane pairs.
 ifeq ($(SIGNOFF_CHAIN)$(LAYOUT_DIR),1build/layout)
 $(call signoff_pair,$(METAL_LAYOUT_DIR)): | $(call signoff_pair,$(FOUR_LAYOUT_DIR))
+$(call signoff_pair,$(FOUR_LAYOUT_DIR)): | checks-$(DESIGN) checks-$(ECO) checks-$(GRADE) checks-$(FOUR) checks-$(METAL) \
+  views-release-1.4-eco
 endif
