@@ -20,8 +20,9 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -exit
 LAYOUT_VERSION = $(LAYOUT_TOOL) -version
 # Routed hold repair of release 1.0's hold stage, a command of laypnr's own
 export ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
-# Setup repair behind the clock tree limited to failing paths, an option of laypnr's own,
-# for a level whose settings ask for it (the four-lane derivative)
+# Setup repair limited to failing paths, an option of laypnr's own: in every level's
+# global-route repair, and behind the clock tree for a level whose settings ask for it
+# (the four-lane derivative)
 export FEW_CELLS_HOOK := tools/few_cells.tcl
 # Model step of the hand-off for a level whose paths from the ports pass a gate with two
 # inputs on one net, which laypnr would otherwise time as switching together
@@ -29,7 +30,10 @@ SEPARATE_INPUTS_HOOK := tools/separate_inputs.tcl
 
 # eqcheck, with the reference written by gatesyn
 EQUIV_TOOL = eqcheck
-EQUIV_REFERENCE = $(SYNTH_TOOL) ref
+# Reference netlist of the RTL for a proof, written by gatesyn with the scan outputs
+# removed: $(1) top module, $(2) parameter settings NAME=VALUE, $(3) output, $(4) RTL files
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --top $(1) $(foreach setting,$(2),-G $(setting)) \
+  $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(3) $(4)
 EQUIV_JOB = tools/eqcheck_job.py
 EQUIV_BUDGET_S ?= 1800
 EQUIV_RUN = $(EQUIV_TOOL) --config
@@ -38,4 +42,6 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # poppy
 SIM_TOOL = poppy
 SIM_VERSION = $(SIM_TOOL) --version
-SIM_RUN = $(SIM_TOOL) sim
+# The simulator through tools/simulate.sh, which takes the model's cache folder and its
+# threads from SIM_CACHE and SIM_THREADS. Scripts that change folder find it by its full path.
+SIM_RUN = sh $(abspath tools/simulate.sh)
