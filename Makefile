@@ -118,7 +118,7 @@ endif
 $(eval $(call layout_stage,6_detail_place,detail_place,$(PLACE_INPUT_DB)))
 $(eval $(call layout_stage,7_clock_tree,clock_tree,$(LAYOUT_DIR)/6_detail_place.odb))
 $(eval $(call layout_stage,8_repair_timing,repair_timing,$(LAYOUT_DIR)/7_clock_tree.odb $(FEW_CELLS_HOOK)))
-$(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb))
+$(eval $(call layout_stage,9_global_route,global_route,$(LAYOUT_DIR)/8_repair_timing.odb $(FEW_CELLS_HOOK)))
 $(eval $(call layout_stage,10_detail_route,detail_route,$(LAYOUT_DIR)/9_global_route.odb))
 $(eval $(call layout_stage,11_eco,eco,$(LAYOUT_DIR)/10_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ROUTED_REPAIR_HOOK)))
 $(eval $(call layout_stage,12_final,final,$(LAYOUT_DIR)/11_eco.odb))
@@ -281,8 +281,8 @@ ci-flow: $(CI_DB)
 EQUIV_CLOCKS := clk ring_clk scan_clk0 scan_clk1 scan_clk2 scan_clk3
 equivalence: $(CI_DB)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/source
-	$(EQUIV_REFERENCE) --top $(DESIGN) $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/source/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	$(call EQUIV_REFERENCE,$(DESIGN),$(if $(LANES),LANES=$(LANES)),$(EQUIV_DIR)/source/reference.v,$(RTL_FILES)) \
+	  > $(EQUIV_DIR)/reference.log 2>&1
 	python3 $(EQUIV_JOB) --work $(EQUIV_DIR)/run --netlist $(LAYOUT_DIR)/5_scan_stitch.v \
 	  --reference $(EQUIV_DIR)/source/reference.v --hints $(SYNTH_DIR)/stages \
 	  --libs $(realpath $(CELL_LIBS) $(MACRO_LIBS)) --clocks $(EQUIV_CLOCKS) --hold scan_en=0 \

@@ -17,11 +17,13 @@ report_tns
 
 # Repair
 # Buffers from this repair are placed and their nets routed again incrementally. Setup
-# repair touches failing paths alone: sizing every cell at once here gave met slack away
-# for area (63.8 to 17.7 ps of setup in one run).
+# repair touches failing paths alone, through the hook that FEW_CELLS_HOOK names: sizing
+# every cell at once here gave met slack away for area (63.8 to 17.7 ps of setup in one run).
+set setup_options {}
+source $::env(FEW_CELLS_HOOK)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental -verbose -congestion_report_file $build/congestion_repair.rpt

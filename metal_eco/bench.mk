@@ -27,7 +27,7 @@ metal-eco-bench-miss: metal-eco-source four-lane-source
 	@mkdir -p $(METAL_MISS_DIR)
 	@printf '%s\n' $(FOUR_RTL_FILES) sim/fakeram_256x64.v sim/fakeregfile_128x64.v sim/kit_cells.v \
 	  $(METAL_SRC)/tb/crux_ebc_tb.sv > $(METAL_MISS_DIR)/files.f
-	@$(SIM_RUN) -f $(METAL_MISS_DIR)/files.f --top crux_ebc_tb --cache $(METAL_MISS_DIR)/cache --threads 1 \
+	@SIM_CACHE=$(METAL_MISS_DIR)/cache SIM_THREADS=1 $(SIM_RUN) -f $(METAL_MISS_DIR)/files.f --top crux_ebc_tb \
 	  $(METAL_MISS_RUN) +period_ns=1.176 > $(METAL_MISS_DIR)/run.log 2>&1; \
 	log=$(METAL_MISS_DIR)/run.log; \
 	if grep -q "^BENCH PASS" $$log || ! grep -q "^BENCH FAIL" $$log; then \

@@ -94,8 +94,7 @@ metal-eco-logic-paths: $(METAL_LAYOUT_DIR)/1_logic.odb
 METAL_EQUIV_DIR := $(METAL_DIR)/equivalence
 define metal_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/source
-	$(EQUIV_REFERENCE) --top $(DESIGN) -G LANES=4 $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(2)/source/reference.v $(METAL_RTL_FILES) > $(2)/reference.log 2>&1
+	$(call EQUIV_REFERENCE,$(DESIGN),LANES=4,$(2)/source/reference.v,$(METAL_RTL_FILES)) > $(2)/reference.log 2>&1
 	python3 $(EQUIV_JOB) --work $(2)/run --netlist $(1) --reference $(2)/source/reference.v \
 	  --hints $(METAL_SYNTH_DIR)/stages --libs $(realpath $(CELL_LIBS) $(MACRO_LIBS)) --clocks $(EQUIV_CLOCKS) \
 	  --hold scan_en=0 --budget $(EQUIV_BUDGET_S) --threads $(METAL_LOGIC_THREADS)

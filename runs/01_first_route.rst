@@ -6,14 +6,9 @@ corners and routed the three-lane netlist of commit ``c7e23f4``. Global routing
 ended with no overflow and 59.6 ps of setup slack and 15.0 ps of hold slack on
 its estimates, so detailed routing was started. It stopped after seven rounds
 with 146 violations, every one of them on M4 within 0.1 um of the pin edge of
-lane 1's plane file.
-
-::
-
-  [WARNING DRT-9910] 146 violations are left after 7 rounds; this layout does not close.
-  violation type: Lef58EolKeepOut
-      srcs: net:g_lane\[1\].u_lane._03490_ net:VDD
-      bbox = (148.2640, 92.4000) - (148.2970, 92.4000) on Layer M4
+lane 1's plane file. The router reported them as end-of-line keep-out
+violations between a lane 1 signal net and VDD on M4; its log lines are
+among the log excerpts in ``tools/README.rst``.
 
 The clock report of the repaired placement showed a second fault. The lane
 buffers and plane files had been hung directly on the nearest register leaf net

@@ -9,12 +9,9 @@ extraction.
 The margin falls mostly on the scan hops, where a flop's QN drives the next
 flop's SI pin through a short wire, and many more of them sit between 15 and
 25 ps than below 15. The repair added 8,181 hold buffers behind the tree,
-against 1,988 at 15 ps, and the cell area rose by 5%.
-
-::
-
-  margin 15 ps:  [INFO RSZ-0032] Inserted 1988 hold buffers.   Movable instances area: 9170.13 um^2
-  margin 25 ps:  [INFO RSZ-0032] Inserted 8181 hold buffers.   Movable instances area: 9630.88 um^2
+against 1,988 at 15 ps, and the cell area rose by 5%, from 9,170.13 to
+9,630.88 um2 of movable cells (the repair's log lines are among the log
+excerpts in ``tools/README.rst``).
 
 Every one of those buffers toggles on each shift edge, and the shift workload is
 one of the two drop limits. We went back to 15 ps, which met hold at sign-off,

@@ -56,7 +56,8 @@ loss came from the setup repair after global routing, which sized every cell
 at once when setup was met and gave the slack away for area. The worst
 endpoint after it was inside lane 0's SPP byte-out stage. The same happened in
 a later run without the trial's constraints (63.8 to 17.7 ps). Since commit
-e3d8cb3 that repair touches failing paths alone (``-few_cells``).
+e3d8cb3 that repair touches failing paths alone, by an option of the
+router's own that a hook in ``tools/`` sets.
 
 The fix is a scripted hold ECO on the routed database (``flow/eco.tcl``, stage
 ``11_eco``). It reads both sign-off constraint files as two modes and repairs

@@ -49,13 +49,11 @@ The repair log was. After the tree both builds had setup well above the 10 ps
 margin (+53.6 ps with spares, +62.3 ps in release 1.3). In release 1.3 the
 repair's sizing pass then changed nothing. With the spares it sized 11,201
 cells of paths that met, 7,750 of them to other thresholds, and SLVT fell from
-2.7% to 1.6% of cells::
-
-  1s |  0 |  5286 |  0 | 0 |  8 | +0.1% | 15.237 | -34.5 | 6 | g_lane\[1\].u_lane.u_cup_engine...
-  [INFO RSZ-0051] Resized 11201 instances: 2156 up, 0 up match, 1295 down, 7750 VT
-  [INFO RSZ-9969] Before detailed routing all cells are sized together, for slack and area,
-  whichever ends fail: most of these are on paths that met. -few_cells changes cells of
-  failing paths alone.
+2.7% to 1.6% of cells: 2,156 up, 1,295 down and 7,750 to another threshold.
+The repair's own note said that before detailed routing it sizes all cells
+together, for slack and area, and that an option of its own holds it to the
+cells of failing paths. Its log lines are among the log excerpts in
+``tools/README.rst``.
 
 The derivative's settings now set ``repair_few_cells``, and its repair stage
 sources the hook of ``tools/`` that limits the sizing to failing paths, as the

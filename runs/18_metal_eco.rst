@@ -37,16 +37,14 @@ a copy with one spare moved, and ``map_nets.py`` fails on the ECO's netlist,
 where ``data_low[0]`` no longer loads a constant 1.
 
 The equivalence checker proves the logic stage's netlist equal to the patched
-RTL in about a minute::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-  with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+RTL in about a minute (exit 0, with scan_en held at 0 and the registers not
+paired one to one).
 
 The same proof on the base's final netlist should end as not equivalent, but
-ended undecided after about 20 minutes, and two more trials with the resets
-named and with the registers paired ended the same way::
-
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+ended undecided (exit 2) after about 20 minutes, finding no relation between
+the registers, and two more trials with the resets named and with the
+registers paired ended the same way. The checker's verdicts on both netlists
+are among the log excerpts in ``tools/README.rst``.
 
 So the proof does not pass on a netlist that differs, but ``make
 metal-eco-equivalence-miss``, which asks for a definite difference, fails and
@@ -59,7 +57,6 @@ Routing, splice and final database
 ::
 
   metal eco route: 56 nets to route, 36 of them had wires; 83977 nets held
-  [INFO DRT-0199]   Number of violations = 0.
   metal eco route: M2 to M3 leaves 0 violations and 0 open nets
   metal eco route: routed on M2 to M3; wire by layer M2 812.35 um, M3 418.11 um
   splice: 56 of 56 changed nets spliced into build/crux_ebc_4lane_eco1/layout/3_splice.def

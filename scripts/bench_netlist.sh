@@ -38,7 +38,7 @@ for run in "$@"; do
   name=$(echo "$run" | tr -d '+' | tr ' =' '__')
   log="$work/$name.log"
   # shellcheck disable=SC2086
-  $SIM -f "$work/files.f" --top crux_ebc_tb --cache "$work/cache" --threads 4 +period_ns=$period $run > "$log" 2>&1
+  SIM_CACHE="$work/cache" SIM_THREADS=4 $SIM -f "$work/files.f" --top crux_ebc_tb +period_ns=$period $run > "$log" 2>&1
   rc=$?
   if [ "$rc" -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     echo "$run at $period ns: PASS"

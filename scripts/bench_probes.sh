@@ -33,7 +33,7 @@ cases_in_every_lane() {
 bench() {
   log=$1
   shift
-  $SIM -f "$work/files.f" --top crux_ebc_tb -D CRUX_EBC_PROBES --cache "$work/cache" --threads 2 \
+  SIM_CACHE="$work/cache" SIM_THREADS=2 $SIM -f "$work/files.f" --top crux_ebc_tb -D CRUX_EBC_PROBES \
     +period_ns=1.176 "$@" > "$log" 2>&1
 }
 

@@ -42,7 +42,7 @@ bench() {
   kind=$1
   log=$2
   shift 2
-  $SIM -f "$work/$kind.f" --top crux_ebc_tb --cache "$work/cache_$kind" --threads 2 +period_ns=1.176 "$@" > "$log" 2>&1
+  SIM_CACHE="$work/cache_$kind" SIM_THREADS=2 $SIM -f "$work/$kind.f" --top crux_ebc_tb +period_ns=1.176 "$@" > "$log" 2>&1
 }
 
 status=0
