@@ -158,9 +158,11 @@ SHIFT_VARIANT := -D variant=shift -D run=shift -D window_from=shift_from_ns -D w
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 # make signoff builds and signs off every level, and builds and checks each level's
-# hand-off views. Sign-off runs go two at a time, each on SIGNOFF_JOBS cores, so that a
-# pair stays within the machine's 15 cores and its memory. A third make job runs the later
-# flows, the checks and the views meanwhile, and -k lets every level finish after a failure.
+# hand-off views. The three-lane levels' sign-off runs go two at a time, each on
+# SIGNOFF_JOBS cores, so that a pair stays within the machine's 15 cores and its memory,
+# and the four-lane levels' runs one at a time, after every level's checks and views
+# (metal_eco/layout.mk). Other make jobs run the flows, the checks and the views beside the
+# three-lane pairs, and -k lets every level finish after a failure.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_MAKE_JOBS ?= 4
@@ -172,14 +174,15 @@ signoff:
 signoff-levels: $(LAYOUT_DIR)/signoff.done signoff-views
 
 # One sign-off run of a level's variant: $(1) level folder, $(2) configuration, $(3) variant,
-# $(4) its -D settings. The run is marked done only when it passes, and the level's own
-# rule fails after its checks if either variant is not done.
+# $(4) its -D settings. The run is marked done only when its log ends in SIGNOFF PASS, so
+# that a run stopped without a verdict (run 20: by the kernel, for memory) is not done, and
+# the level's own rule fails after its checks if either variant is not done.
 define signoff_variant
 $(1)/signoff_$(3).done: $(1)/signoff.sum
 	@rm -f $$@
 	SLOT_DIR=$(SIGNOFF_SLOTS) SLOTS=$(SIGNOFF_PARALLEL) sh scripts/signoff_slot.sh \
 	  signoff run $(2) $(4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(1)/signoff_$(3).log 2>&1; echo "$(2) $(3): $$$$(tail -1 $(1)/signoff_$(3).log)"
-	@if ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" $(1)/signoff_$(3).log; then touch $$@; fi
+	@if tail -1 $(1)/signoff_$(3).log | grep -q "^SIGNOFF PASS "; then touch $$@; fi
 endef
 signoff_variants_done = for variant in func shift; do test -e $(1)/signoff_$$variant.done || exit 1; done
 

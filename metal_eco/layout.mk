@@ -185,11 +185,14 @@ signoff-levels: metal-eco-views
 metal-eco-views: views-release-1.4-eco
 	@test "$$(cat $(VIEWS_STATUS)/release-1.4-eco 2>/dev/null)" = 0 || { echo "views of release-1.4-eco failed"; exit 1; }
 
-# In make signoff the ECO's pair of sign-off runs follows the derivative's, and the
-# derivative's waits for every level's checks and views, so that nothing but the target
-# checks on the reports runs beside the two four-lane pairs.
+# In make signoff the ECO's sign-off runs follow the derivative's, and the derivative's
+# wait for every level's checks and views, so that nothing but the target checks on the
+# reports runs beside them. The four runs of the two four-lane levels go one at a time:
+# two of them side by side passed the machine's 47 GB and the kernel stopped one (run 20).
 ifeq ($(SIGNOFF_CHAIN)$(LAYOUT_DIR),1build/layout)
-$(call signoff_pair,$(METAL_LAYOUT_DIR)): | $(call signoff_pair,$(FOUR_LAYOUT_DIR))
 $(call signoff_pair,$(FOUR_LAYOUT_DIR)): | checks-$(DESIGN) checks-$(ECO) checks-$(GRADE) checks-$(FOUR) checks-$(METAL) \
   views-release-1.4-eco
+$(FOUR_LAYOUT_DIR)/signoff_shift.done: | $(FOUR_LAYOUT_DIR)/signoff_func.done
+$(METAL_LAYOUT_DIR)/signoff_func.done: | $(FOUR_LAYOUT_DIR)/signoff_shift.done
+$(METAL_LAYOUT_DIR)/signoff_shift.done: | $(METAL_LAYOUT_DIR)/signoff_func.done
 endif

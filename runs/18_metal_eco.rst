@@ -8,8 +8,11 @@ stages at four threads on cores 0 to 3 and the two sign-off runs side by side
 at seven threads each. The functional run of that pair stopped after its
 coverage check, 547 s in, without a verdict or a report, at a time when the
 machine had about 9 of its 47 GB free, a few minutes after the path report of
-this record had run beside the pair. The cause was not found. The functional run was made
-again alone at twelve threads, beside the ECO's hand-off views.
+this record had run beside the pair. The cause was not found in that session; the
+kernel's log, read during run 20, shows that its out-of-memory killer stopped the run's
+own process (python3, 8.5 GB resident) at 14:52, as it stopped one of the derivative's
+two runs in run 20. The functional run was made again alone at twelve threads, beside
+the ECO's hand-off views.
 
 Logic stage
 -----------
