@@ -14,6 +14,7 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-21,c135dc7 (clean clone; release 1.2),signoff,+37.2,0,+16.1,0,0,9398.7,"run 12: release run of make signoff with --release for all three levels from one clean clone; SIGNOFF PASS for crux_ebc-func and -shift (29 passed each), crux_ebc_eco1-func and -shift and crux_ebc_1ghz-func and -shift (30 passed each, record included); final DEFs equal to the working build's; flush, reset check and targets pass on every final netlist; views of release 1.0 and 1.1 pass, the grade's fail on the out_ready falling hold arc"
 2026-12-21,06c327e (working build; the four-lane derivative),signoff,+86.1,0,+16.0,0,0,12006.5,"run 14: crux_ebc_4lane from its own synthesis (71,708 cells) in a new outline of 229.014 x 144.450 um; lanes held in their quadrants by regions during global placement; placed +80.1 ps, global route without overflow; hold stage with OpenROAD's commands added 1,250 cells; SIGNOFF PASS for both variants with --record (80.6 and 48.2 mW, drop VDD 1.57% and VSS 1.34% functional, 0.94% and 0.66% shift); chains 459 and 460; view check passes"
 2026-12-21,0b85588 (clean clone; release 1.3),signoff,+86.1,0,+16.0,0,0,12006.5,"run 15: release run of make signoff with --release for all four levels from one clean clone, sign-off pairs one after another with flows and views beside them; SIGNOFF PASS for crux_ebc-func and -shift and crux_ebc_4lane-func and -shift (29 passed each), crux_ebc_eco1-func and -shift and crux_ebc_1ghz-func and -shift (30 passed each), record included; final DEFs equal to the working build's; flush, reset check and targets pass on every final netlist; views of every level pass, the grade's included"
-2026-12-21,70ea23c (working build; the derivative with spare cells, first build),signoff,+47.6,0,+15.9,0,0,12111.6,"run 17, first build: 693 spares in 33 islands made after the scan stitch; SIGNOFF PASS for both variants, but the setup repair behind the tree resized 11,201 cells of paths that met and setup fell from +86.1 to +47.6 ps; not kept"
+2026-12-21,"70ea23c (working build; the derivative with spare cells, first build)",signoff,+47.6,0,+15.9,0,0,12111.6,"run 17, first build: 693 spares in 33 islands made after the scan stitch; SIGNOFF PASS for both variants, but the setup repair behind the tree resized 11,201 cells of paths that met and setup fell from +86.1 to +47.6 ps; not kept"
 2026-12-21,75a48a0 (working build; the derivative with spare cells),signoff,+77.0,0,+14.6,0,0,12119.7,"run 17: the same base with the setup repair held to failing paths; SIGNOFF PASS for both variants with --record (80.7 and 48.3 mW, drop VDD 1.57% and VSS 1.34% functional, 0.94% and 0.66% shift); 693 of 693 spares on the final DEF; chains 459 and 460; floorplan database and the three-lane levels' final DEFs byte for byte release 1.3's; view check passes"
 2026-12-21,ed400f1 (working build; metal-only ECO on the spare base),signoff,+77.0,0,+14.8,0,0,12119.7,"run 18: crux_ebc_4lane_eco1: STATUS.idle and ID revision 0x02 from 20 spares on 10 islands, 56 nets routed again on M2 and M3 with every other wire held; SIGNOFF PASS for both variants with --record, frozen ports, pins, pin order, outline, clock tree, placement, base layers, M8, V8 and M9 with 0 changes, goals 0 cells added, removed, moved or resized and 56 of 60 nets; clock nets' wires equal to the base's; 12 masks differ (M2 to M7, V1 to V6); the functional run of the pair stopped without a verdict and was run again alone"
+2026-12-21,8cfa44c (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 20: release run of make signoff with --release for all five levels from one clean clone; SIGNOFF PASS for crux_ebc-func and -shift (28 passed each; lock not applicable, passed alone afterwards), crux_ebc_eco1-func and -shift (29; the same), crux_ebc_1ghz-func and -shift (30), crux_ebc_4lane-func and -shift (29) and crux_ebc_4lane_eco1-func and -shift (30), record included; the derivative's functional run was stopped by the kernel for memory when both four-lane runs started together (47.9 GB) and was made again by hand in the same clone; final DEFs equal to the working build's; flush, reset check, targets and every level's other checks pass; views of every level pass; figures above are the base with spares"
