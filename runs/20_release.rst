@@ -182,3 +182,18 @@ the derivative's functional run; before that, 43.9 GB at 19:06, during the
 release 1.1 ECO level's pair with the views and the grade's benches beside
 it. The three-lane pairs, with flows, checks and views beside them, kept a load
 average of about 20 on the 15 cores.
+
+After the run
+-------------
+
+The commits after 8cfa44c were checked in the working build and in CI, not by
+another release run. The global-route stage of release 1.0, the grade and the
+derivative, run again after its repair option moved behind ``tools/``, wrote
+databases and DEFs byte for byte equal to before, so no later stage ran again.
+The probe build, the ECO bench's miss, the derivative's mutants, the grade's
+bench miss at 1.176 ns, ``make equivalence`` and ``make
+metal-eco-equivalence`` (exit 0) passed through the new simulator and
+reference rules. CI (``bash .ci/run`` on a clean clone of commit 2424e72 with
+an empty ``HOME``) passed, 29 of 29 steps in 920 s, while the machine was
+otherwise idle but for the derivative's level checks at its start; it was not
+timed alone again.
