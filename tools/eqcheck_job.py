@@ -29,6 +29,10 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="inputs held, as NAME=VALUE")
+    parser.add_argument("--reset", nargs="*", default=[],
+                        help="reset inputs at their active value, as NAME=VALUE, held for the first "
+                             "--reset-cycles ticks")
+    parser.add_argument("--reset-cycles", type=int, default=8, help="ticks for which the reset is held")
     parser.add_argument("--remove-port", default="scan_out")
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
@@ -54,6 +58,11 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in args.libs) + "]",
         "mode: replace",
+    ]
+    if args.reset:
+        resets = ", ".join(f"{name}: {value}" for name, value in (reset.split("=") for reset in args.reset))
+        lines += ["reset: {" + resets + "}", f"reset_cycles: {args.reset_cycles}"]
+    lines += [
         "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clocks) + "]",
