@@ -90,14 +90,14 @@ metal-eco-logic-paths: $(METAL_LAYOUT_DIR)/1_logic.odb
 
 # Equivalence of a netlist with the patched RTL, scan held off and the scan outputs
 # removed, as for the flow's netlists
-# $(1) netlist, $(2) work folder
+# $(1) netlist, $(2) work folder, $(3) further job options (inputs held, the reset)
 METAL_EQUIV_DIR := $(METAL_DIR)/equivalence
 define metal_equivalence
 	@rm -rf $(2) && mkdir -p $(2)/source
 	$(call EQUIV_REFERENCE,$(DESIGN),LANES=4,$(2)/source/reference.v,$(METAL_RTL_FILES)) > $(2)/reference.log 2>&1
 	python3 $(EQUIV_JOB) --work $(2)/run --netlist $(1) --reference $(2)/source/reference.v \
 	  --hints $(METAL_SYNTH_DIR)/stages --libs $(realpath $(CELL_LIBS) $(MACRO_LIBS)) --clocks $(EQUIV_CLOCKS) \
-	  --hold scan_en=0 --budget $(EQUIV_BUDGET_S) --threads $(METAL_LOGIC_THREADS)
+	  --budget $(EQUIV_BUDGET_S) --threads $(METAL_LOGIC_THREADS) $(if $(3),$(3),--hold scan_en=0)
 endef
 
 metal-eco-equivalence: metal-eco-synth $(METAL_LAYOUT_DIR)/1_logic.v
@@ -106,9 +106,14 @@ metal-eco-equivalence: metal-eco-synth $(METAL_LAYOUT_DIR)/1_logic.v
 	  status=$$?; tail -5 run.log; echo "metal-eco-equivalence: exit $$status"; exit $$status
 
 # The same proof on the base's final netlist must end as not equivalent (exit 1, not an
-# undecided 2), since its ID and STATUS bits differ.
+# undecided 2), since its ID and STATUS bits differ. Without a reset the search found no
+# relation between the registers and ended undecided, so this job names both resets, held
+# for the first 8 ticks, and holds test_mode at 0 as well: with test_mode free the
+# functional clocks pass through the scan clock muxes, and the reset sets no register by
+# the checker's own count (tools/README.rst).
+METAL_MISS_OPTIONS := --hold scan_en=0 test_mode=0 --reset rst_n=0 ring_rst_n=0 --reset-cycles 8
 metal-eco-equivalence-miss: metal-eco-synth
-	$(call metal_equivalence,$(FOUR_LAYOUT_DIR)/12_final.v,$(METAL_EQUIV_DIR)/miss)
+	$(call metal_equivalence,$(FOUR_LAYOUT_DIR)/12_final.v,$(METAL_EQUIV_DIR)/miss,$(METAL_MISS_OPTIONS))
 	@cd $$(realpath $(METAL_EQUIV_DIR)/miss/run) && taskset -c $(METAL_LOGIC_CPUS) $(EQUIV_RUN) job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 1 ]; then echo "metal-eco-equivalence-miss: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \

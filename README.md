@@ -160,6 +160,12 @@ Closed:
 - The tools' own options (the simulator's cache and threads, the equivalence
   reference's options, the router's few-cells repair) are reached only through
   `tools/` (commits c108df0 and 708c5af).
+- The proof that the base's netlist differs from the patched RTL (`make
+  metal-eco-equivalence-miss`) ends as not equivalent, at `ring_out_data[0]`,
+  in about five minutes: its job now names both resets and holds `test_mode`
+  at 0, without which the reset set no register and the search ended
+  undecided; the same job on the ECO's netlist ends equal
+  (`runs/22_equivalence_miss.rst`).
 - CI timed alone: 824 s (13.7 minutes) against the 20 minutes aimed at, with
   the metal-only ECO's steps in a lane that does not set its time
   (`runs/19_ci_time.rst`).
@@ -176,10 +182,6 @@ Open:
   each new load left violations or used M4 to M6 in four trials.
 - The ECO changes 56 nets against the plan's 30, within its goal of 60,
   because a block is seen in four places on its way to a lane.
-- The proof that the base's netlist differs from the patched RTL
-  (`make metal-eco-equivalence-miss`) ends undecided (exit 2) after about 20
-  minutes, not as "not equivalent", so that target fails. The proof of the
-  ECO's own netlist passes.
 - The ECO bench checks `idle` only where a run reads `STATUS`: the runs
   `dense`, both `backpressure` runs and `shift` read none. Its aimed reads
   assume that a frame arriving at the same phase of the two clocks reaches the
