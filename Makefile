@@ -176,7 +176,8 @@ signoff-levels: $(LAYOUT_DIR)/signoff.done signoff-views
 # One sign-off run of a level's variant: $(1) level folder, $(2) configuration, $(3) variant,
 # $(4) its -D settings. The run is marked done only when its log ends in SIGNOFF PASS, so
 # that a run stopped without a verdict (run 20: by the kernel, for memory) is not done, and
-# the level's own rule fails after its checks if either variant is not done.
+# the level's own rule fails after its checks if either variant is not done. A run that a
+# signal ends is run again once by scripts/signoff_slot.sh, holding every slot (run 21).
 define signoff_variant
 $(1)/signoff_$(3).done: $(1)/signoff.sum
 	@rm -f $$@
