@@ -18,3 +18,4 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-21,75a48a0 (working build; the derivative with spare cells),signoff,+77.0,0,+14.6,0,0,12119.7,"run 17: the same base with the setup repair held to failing paths; SIGNOFF PASS for both variants with --record (80.7 and 48.3 mW, drop VDD 1.57% and VSS 1.34% functional, 0.94% and 0.66% shift); 693 of 693 spares on the final DEF; chains 459 and 460; floorplan database and the three-lane levels' final DEFs byte for byte release 1.3's; view check passes"
 2026-12-21,ed400f1 (working build; metal-only ECO on the spare base),signoff,+77.0,0,+14.8,0,0,12119.7,"run 18: crux_ebc_4lane_eco1: STATUS.idle and ID revision 0x02 from 20 spares on 10 islands, 56 nets routed again on M2 and M3 with every other wire held; SIGNOFF PASS for both variants with --record, frozen ports, pins, pin order, outline, clock tree, placement, base layers, M8, V8 and M9 with 0 changes, goals 0 cells added, removed, moved or resized and 56 of 60 nets; clock nets' wires equal to the base's; 12 masks differ (M2 to M7, V1 to V6); the functional run of the pair stopped without a verdict and was run again alone"
 2026-12-21,8cfa44c (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 20: release run of make signoff with --release for all five levels from one clean clone; SIGNOFF PASS for crux_ebc-func and -shift (28 passed each; lock not applicable, passed alone afterwards), crux_ebc_eco1-func and -shift (29; the same), crux_ebc_1ghz-func and -shift (30), crux_ebc_4lane-func and -shift (29) and crux_ebc_4lane_eco1-func and -shift (30), record included; the derivative's functional run was stopped by the kernel for memory when both four-lane runs started together (47.9 GB) and was made again by hand in the same clone; final DEFs equal to the working build's; flush, reset check, targets and every level's other checks pass; views of every level pass; figures above are the base with spares"
+2026-12-22,16f9e16 (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 21: release run of make signoff with --release for all five levels from one clean clone, the four-lane runs one at a time; SIGNOFF PASS for all ten variants (crux_ebc 29 each, crux_ebc_eco1 30, crux_ebc_1ghz 30, crux_ebc_4lane 29, crux_ebc_4lane_eco1 30), record included; the kernel stopped crux_ebc_eco1-shift for memory at 00:02 (48.0 GB) and one make call in the same clone made it again; every report figure equal to run 20's; final DEFs equal to the working build's; 23:01 to 04:07, make exit 0; figures above are the base with spares"

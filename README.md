@@ -29,23 +29,25 @@ and the grade are `doc/layout.png` and `doc/layout_1ghz.png`.
 
 ## Targets and results
 
-The figures come from run 20 (`runs/20_release.rst`), the release run of
+The figures come from run 21 (`runs/21_release.rst`), the release run of
 release 1.4: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
-commit 8cfa44c with an empty build folder, which builds and signs off release
+commit 16f9e16 with an empty build folder, which builds and signs off release
 1.0's level (`crux_ebc`), the release 1.1 ECO level (`crux_ebc_eco1`), the
 1 GHz grade (`crux_ebc_1ghz`), the four-lane derivative with its spare cells
 (`crux_ebc_4lane`) and the metal-only ECO on it (`crux_ebc_4lane_eco1`), and
 builds and checks the hand-off views of each. All ten sign-off variants give
 SIGNOFF PASS under the release bars, the record check included, so every
-main figure lies within 2% of `runs/signoff.csv`; one of them, the
-derivative's functional run, was made again by hand in the same clone after
-the kernel had stopped it for memory (see Status). The five final DEFs equal
-the working build's: the three-lane levels' those of runs 12 and 15, the base
-with spares run 17's (inputs of commit 75a48a0) and the ECO run 18's (inputs
-of commit ed400f1). The release 1.3 column is run 15's (`runs/15_release.rst`),
-whose derivative without spares release 1.4 supersedes. Release 1.0 is commit
-fef3623, release 1.1 is commit a4fd3c1, release 1.2 is commit c135dc7,
-release 1.3 is commit 0b85588 and release 1.4 is commit 8cfa44c; a fresh clone
+main figure lies within 2% of `runs/signoff.csv`; one of them, the release
+1.1 ECO level's shift run, was made again by one `make` call in the same clone
+after the kernel had stopped it for memory (see Status). Every figure of the
+reports equals run 20's, the simulators' run times aside. The five final DEFs
+equal the working build's and run 20's: the three-lane levels' those of runs
+12 and 15, the base with spares run 17's (inputs of commit 75a48a0) and the
+ECO run 18's (inputs of commit ed400f1). The release 1.3 column is run 15's
+(`runs/15_release.rst`), whose derivative without spares release 1.4
+supersedes. Release 1.0 is commit fef3623, release 1.1 is commit a4fd3c1,
+release 1.2 is commit c135dc7, release 1.3 is commit 0b85588 and release 1.4
+is commit 16f9e16 (first signed off at commit 8cfa44c by run 20); a fresh clone
 carries no tags, so the commits name them.
 
 | Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.3 derivative (`crux_ebc_4lane`) | Release 1.4 base (`crux_ebc_4lane`) | Release 1.4 ECO (`crux_ebc_4lane_eco1`) |
@@ -88,20 +90,27 @@ that failed in release 1.2 (`runs/13_grade_views.rst`).
 
 ## Status
 
-Release 1.4 is commit 8cfa44c, signed off by run 20 for all five levels,
+Release 1.4 is commit 16f9e16, signed off by run 21 for all five levels,
 each with its flush, reset check, target checks and other checks, and with
-the views of every level passing their check. The run did not go through
-unaided: the derivative's two sign-off runs, started together, took the
-machine's 48 GB, and the kernel stopped the functional one without a verdict.
-That run was made again by hand in the same clone at the same commit and
-flags (at four cores, beside the ECO's runs, which a held slot kept to one at
-a time) and passed, and the derivative's level rule then passed. Two runs of
-release 1.0 and two of release 1.1 reported the lock check as not applicable,
-because the locked originals were not beside the clone until 18:16; the lock
-check alone passed for both levels in the clone afterwards. Commit 2424e72
-mends both faults of `make signoff` that the run showed: a stopped run is no
-longer marked done, and the four four-lane sign-off runs go one at a time.
-That order has not yet run whole.
+the views of every level passing their check. It is the first release run of
+the order that commit 2424e72 gave `make signoff`, with the four four-lane
+sign-off runs one at a time after every level's checks and views; that part
+ran through as planned. The run did not go through unaided: the release 1.1
+ECO level's shift run, beside its functional run and the metal-only ECO's
+checks, took the machine's memory with them, and the kernel stopped it without
+a verdict. One `make` call in the same clone at the same commit and flags made
+it again, and it passed before its pair's functional run ended, so `make
+signoff`'s own level rules passed for all five levels. A three-lane pair at
+seven cores each comes near the machine's 48 GB by itself (44.0 GB for the
+grade's pair). Commit b2ef585 makes `make signoff` run a run that the kernel
+stops once more by itself, alone; that has not run in a release run.
+
+Release 1.4 was first signed off at commit 8cfa44c by run 20, whose
+derivative's functional run was made again by hand in the same way. Commit
+16f9e16 adds to it the moves of the tools' own options behind `tools/` (the
+global-route stage's output byte for byte equal to before, for release 1.0,
+the grade and the derivative), the mended `make signoff` and records, and
+every final DEF of run 21 equals run 20's.
 
 Release 1.3 is commit 0b85588 (run 15). Releases 1.0 (commit fef3623), 1.1
 (commit a4fd3c1) and 1.2 (commit c135dc7) still build from this repository,
@@ -109,10 +118,9 @@ and `make release-compare` finds their final DEFs, and the derivative's
 floorplan, byte for byte equal to release 1.3's after the changes of release
 1.4.
 
-The commits after 8cfa44c change no result: they move the tools' own options
-behind `tools/` (the global-route stage's output byte for byte equal to
-before, for release 1.0, the grade and the derivative), mend `make signoff`,
-and add records.
+The commits after 16f9e16 change no result of `make signoff`: the
+equivalence miss of the metal-only ECO (`runs/22_equivalence_miss.rst`), the
+rerun of a stopped sign-off run (commit b2ef585), and records.
 
 Closed:
 
@@ -154,9 +162,9 @@ Closed:
   configuration, `[frozen]` table and goals.
 - Hand-off views of every level, scan description, view check, drop maps with
   their scale and bumps, and integration notes (`doc/integration.rst`).
-- Release 1.4's release run (`runs/20_release.rst`): all five levels and ten
-  sign-off variants SIGNOFF PASS from one clone of commit 8cfa44c, with every
-  level's checks, views and view check.
+- Release 1.4's release run (`runs/21_release.rst`): all five levels and ten
+  sign-off variants SIGNOFF PASS from one clone of commit 16f9e16, with every
+  level's checks, views and view check, and the four-lane runs one at a time.
 - The tools' own options (the simulator's cache and threads, the equivalence
   reference's options, the router's few-cells repair) are reached only through
   `tools/` (commits c108df0 and 708c5af).
@@ -172,9 +180,10 @@ Closed:
 
 Open:
 
-- Release 1.4's release run needed a hand-made rerun of one sign-off run
-  (see Status), and `make signoff` in its mended order, with the four-lane
-  runs one at a time (about 5 h 30 min), has not run whole.
+- Release 1.4's release runs 20 and 21 each needed one sign-off run made
+  again by hand after the kernel had stopped it for memory (see Status). The
+  rerun that commit b2ef585 adds to `make signoff` has not run in a release
+  run, and costs a run's time (about 40 to 50 minutes) when it is needed.
 - The ECO changes 12 masks (M2 to M7 and V1 to V6), not only the two metal
   and two via layers of its new wires: the old wires of the 12 source nets
   that gain a load also ran on M4 to M7, and the router removed them when it
@@ -249,7 +258,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `bash .ci/run` | the test command and CI, in three lanes side by side: model checks, unit benches, probe build of the top-level bench, four-state reset check and sign-off of lock, design, bench, coverage and mutants; the patched synthesis with the same checks and early sign-off for the ECO level; the grade's synthesis, bench at 1 GHz and early sign-off; the flow through global placement with its checks, equivalence of its netlist with the RTL, early sign-off, floorplan and scan check, staggered-shift flush and target checks; the four-lane derivative's synthesis, bench, probe build and early sign-off; the metal-only ECO level's patched synthesis, bench and early sign-off (824 s when timed alone, `runs/19_ci_time.rst`) |
 | `make place` | synthesis through detailed placement |
 | `make gds` | the whole flow to the routed database and GDS |
-| `make signoff` | every level's flow, its two sign-off variants (functional peak and shift power) and its staggered-shift flush, four-state reset check and target checks on its final netlist (for the grade also the floorplan check and the bench at 1.176 ns; for the derivative the floorplan check, the probe build and the hand-made mutants), then each level's hand-off views and view check; each level's checks on its final netlist run as soon as its layout is done; the three-lane levels' pairs of sign-off runs go one pair at a time on seven cores each (release 1.0, 1.1, 1.2) while the flows, checks and views run beside them, and the four-lane levels' four runs one at a time after every check and view (the derivative, then the metal-only ECO); `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
+| `make signoff` | every level's flow, its two sign-off variants (functional peak and shift power) and its staggered-shift flush, four-state reset check and target checks on its final netlist (for the grade also the floorplan check and the bench at 1.176 ns; for the derivative the floorplan check, the probe build and the hand-made mutants), then each level's hand-off views and view check; each level's checks on its final netlist run as soon as its layout is done; the three-lane levels' pairs of sign-off runs go one pair at a time on seven cores each (release 1.0, 1.1, 1.2) while the flows, checks and views run beside them, and the four-lane levels' four runs one at a time after every check and view (the derivative, then the metal-only ECO); a run that a signal stops without a verdict, such as the kernel for memory, runs again once, alone; `SIGNOFF_FLAGS=--release` applies the release bars and `--record` renews `runs/signoff.csv` |
 | `make handoff` | the hand-off views in `build/handoff/`: database, GDS, abstract LEF in the port table's order, a timing model per mode and corner, netlist, SPEF, constraints as written and as resolved, scan description |
 | `make check-views` | the view check of `build/handoff/` (about 13 minutes) |
 | `make port-timing`, `make clock-report` | port hold and setup by port group, mode and corner, and clock arrival by group and at every macro, on the final database |
