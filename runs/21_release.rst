@@ -167,3 +167,11 @@ minutes, with run 22's proofs beside it.
 Run 22's two equivalence jobs (01:26 to 01:34, four threads on cores 0 to 3) and
 the GDS layer comparisons against the working build ran in the working build
 beside the four-lane runs, not in the clone.
+
+After the run
+-------------
+
+CI (``bash .ci/run`` on a clean clone of commit b2ef585, the last commit that
+changes a script, with an empty ``HOME``) passed, 29 of 29 steps in 867 s,
+started at 04:20:10 after every process of the release run had ended, against
+824 s in run 19 and 920 s at commit 2424e72.
