@@ -83,7 +83,10 @@ module crux_ebc
   );
 
   // Resets. The core reset is synchronized once and then registered once
-  // in each group, so that every group leaves reset on the same edge.
+  // in each group, so that every group leaves reset on the same edge. The
+  // port registers in_ready and out_valid take the synchronized reset
+  // directly, one edge before their units, so that no handshake completes
+  // while the intake or the output assembler is in reset.
   logic                   core_reset;
   logic [SCAN_GROUPS-1:0] group_reset;
   logic                   ring_reset;
@@ -125,6 +128,7 @@ module crux_ebc
   ) u_intake (
     .clk            (group_clk[INTAKE_GROUP]),
     .reset          (group_reset[INTAKE_GROUP]),
+    .port_reset     (core_reset),
     .test_enable    (scan_en),
     .hold           (intake_hold),
     .in_valid       (in_valid),
@@ -195,6 +199,7 @@ module crux_ebc
   ) u_output (
     .clk            (group_clk[OUTPUT_GROUP]),
     .reset          (group_reset[OUTPUT_GROUP]),
+    .port_reset     (core_reset),
     .test_enable    (scan_en),
     .source_valid   (segment_valid),
     .source_ready   (segment_ready),

@@ -9,6 +9,7 @@ module ebc_intake #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             test_enable,
   input  logic             hold,
 
@@ -193,7 +194,7 @@ module ebc_intake #(
   assign ready_next = ~hold & start_if_idle & start_if_taken;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= ready_next;

@@ -8,6 +8,7 @@ module ebc_output #(
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       port_reset,
   input  logic                       test_enable,
 
   input  logic [3*LANES-1:0]         source_valid,
@@ -149,6 +150,8 @@ module ebc_output #(
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count <= 2'd0;
+      out_valid <= 1'b0;
+    end else if (port_reset) begin
       out_valid <= 1'b0;
     end else begin
       case ({push, pop})

@@ -114,7 +114,7 @@ module crux_ebc_tb;
 
   // Reset windows, as edges of the clock concerned after the reset input
   // falls or rises. A sample at edge n sees the values after edge n - 1.
-  localparam int CORE_QUIET_FROM = 5;
+  localparam int CORE_QUIET_FROM = 4;
   localparam int CORE_QUIET_TO = 4;
   localparam int CORE_DRIVE_AFTER = 4;
   localparam int CORE_READY_AT = 6;
