@@ -180,9 +180,11 @@ of its own clock. They may be asserted and released in any order, and each can
 be used alone:
 
 - ``rst_n`` alone drops every block in flight. ``in_ready`` and ``out_valid``
-  are 0 from the fourth ``clk`` edge after its fall, and ``in_ready`` stays 0
-  up to the fourth (or fifth) edge after its rise. The ring keeps working and
-  refuses core-register frames while it sees the core in reset.
+  are 0 after the third ``clk`` edge that follows its fall (the fourth when
+  the synchronizer resolves late), so no transfer happens while the units are
+  in reset, and ``in_ready`` stays 0 up to the fourth (or fifth) edge after
+  its rise. The ring keeps working and refuses core-register frames while it
+  sees the core in reset.
 - ``ring_rst_n`` alone clears the ring node. ``ring_out_*`` are 0 from the
   third ``ring_clk`` edge after its fall, and beats are taken again from the
   third edge after its rise. Coding goes on.

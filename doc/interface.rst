@@ -462,11 +462,11 @@ shorter pulse can be missed.
 
 Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
-- ``in_ready`` and ``out_valid`` are 0 after the fourth ``clk`` edge that
-  follows the fall of ``rst_n``. A transfer can still happen at that edge,
-  and none happens after it until reset ends. ``in_ready`` stays 0 up to the
-  fourth edge that follows the rise of ``rst_n`` (the fifth when the
-  synchronizer resolves late).
+- ``in_ready`` and ``out_valid`` are 0 after the third ``clk`` edge that
+  follows the fall of ``rst_n`` (the fourth when the synchronizer resolves
+  late), so no transfer happens while the units are in reset. ``in_ready``
+  stays 0 up to the fourth edge that follows the rise of ``rst_n`` (the
+  fifth when the synchronizer resolves late).
 - Every block that was taken, coded or sent is dropped. After reset the
   next block goes to lane 0 and the first beat that leaves is its first beat.
 - Core registers return to their reset values, so ``BYTES_OUT`` reads 0 and

@@ -455,7 +455,10 @@ synchronous reset must reach registers whose gate is closed.
 Each reset goes through a two-flop synchronizer into its own domain, and every
 flop uses it synchronously, because the kit's scan flops have no asynchronous
 reset. The core reset is then registered once more in each group, so all
-groups leave reset on the same edge.
+groups leave reset on the same edge. The two port registers, ``in_ready`` in
+the intake and ``out_valid`` in the output assembler, take the synchronized
+reset directly, so they are 0 one edge before their units enter reset and no
+handshake completes while those units are in reset.
 
 In functional mode the four branches are one clock, balanced to a skew target
 of 80 ps. The registers on port paths are kept within 30 ps of their mean
