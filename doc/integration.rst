@@ -198,9 +198,9 @@ Feedthrough
 
 The 265-bit video bus from the ingest block to the wavelet engine crosses the
 block in two register stages on ``clk``: ``ft_out`` is ``ft_in`` of two cycles
-before, in every mode and during reset, since the stages have no reset. The
-first stage takes ``ft_in`` and the second drives ``ft_out`` within the
-block's share of the port table, and each neighbour has its own share less
+before, in functional mode, also during reset, since the stages have no
+reset. The first stage takes ``ft_in`` and the second drives ``ft_out`` within
+the block's share of the port table, and each neighbour has its own share less
 its clock skew to the block. In shift the feedthrough flops are in scan
 groups 2, 1 and 3 (bits 0 to 66, 67 to 133 and 134 to 264) and shift with
 their group. Release 1.2 moves eight bits from group 3 to each other group:

@@ -298,6 +298,8 @@ cycles (with ``clk`` at 850 MHz and ``ring_clk`` at 100 MHz):
      - ``c + 3``
    * - core register
      - ``c + 7`` or ``c + 8``, depending on how the synchronizers resolve
+   * - core register, when a core reset comes while it waits
+     - ``c + 4`` to ``c + 8``
 
 Registers
 ~~~~~~~~~
@@ -321,8 +323,8 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - ring
      - ``0xEBC0_0nrr``
      - block identity: ``n`` is ``LANES`` and ``rr`` the metal revision, 0x01
-       in every base layout and 0x02 after the metal-only ECO of the four-lane
-       derivative (``crux_ebc_4lane_eco1`` reads ``0xEBC0_0402``)
+       in every level except ``crux_ebc_4lane_eco1``, which reads 0x02
+       (``0xEBC0_0402``)
    * - 0x01
      - ``RING_STATUS``
      - R
@@ -343,7 +345,11 @@ and changes nothing. Unused bits read 0 and are ignored on write.
      - core
      - 0
      - bit ``l`` for ``l`` below ``LANES``: lane ``l`` holds a block whose
-       last segment word has not yet left the lane. Bit 8: ``frame_error``,
+       last segment word has not yet left the lane: 1 from cycle t + 6, where
+       the edge that ends cycle t takes the block's last beat, and 0 from
+       cycle u + 2, where the edge that ends cycle u pushes its last segment
+       word into the output queue, unless the lane holds another block. A
+       block still being taken does not count. Bit 8: ``frame_error``,
        sticky. Bit 9: ``idle``, added by the metal-only ECO of the four-lane
        derivative (reads 0 in every other level), reset value 1
    * - 0x12
@@ -384,9 +390,9 @@ request reaches the core. A write takes effect in that cycle.
 The counters and ``STATUS`` follow the ports a few ``clk`` cycles late. A
 block is in ``BLOCKS_IN`` after the third ``clk`` edge that follows the
 taking of its last beat, and a wrong ``in_last`` sets ``frame_error`` after
-the third edge that follows the taking of that beat. A cycle with
-``out_valid`` at 1 and ``out_ready`` at 0 is in ``STALL_CYCLES`` after the
-second edge that follows it. ``BLOCKS_OUT`` and the lane busy bits can run
+the third edge that follows the taking of that beat. A cycle s with
+``out_valid`` at 1 and ``out_ready`` at 0 is in ``STALL_CYCLES`` from cycle
+s + 3 on. ``BLOCKS_OUT`` and the lane busy bits can run
 ahead of the codestream port by the two beats of the output queue, so once
 the port has been idle for four ``clk`` cycles, ``BLOCKS_OUT`` equals the
 number of blocks whose last beat has left the port.
@@ -467,8 +473,10 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
   late), so no transfer happens while the units are in reset. ``in_ready``
   stays 0 up to the fourth edge that follows the rise of ``rst_n`` (the
   fifth when the synchronizer resolves late).
-- Every block that was taken, coded or sent is dropped. After reset the
-  next block goes to lane 0 and the first beat that leaves is its first beat.
+- Every block that was taken, coded or sent is dropped. A block taken in
+  part is dropped too, and the first beat taken after reset is beat 0 of a
+  block. After reset the next block goes to lane 0 and the first beat that
+  leaves is its first beat.
 - Core registers return to their reset values, so ``BYTES_OUT`` reads 0 and
   counts only segments that leave a lane after the reset.
 - The ring keeps working, and ``ID`` and ``RING_STATUS`` answer as usual.
@@ -476,8 +484,8 @@ Core reset alone (``rst_n`` low, ``ring_rst_n`` high):
   answers every core-register frame with done and error, leaves its data
   beats as received and does not perform it. With ``clk`` at 850 MHz the
   node sees the core in reset after the fourth ``ring_clk`` edge that follows
-  the fall of ``rst_n`` at the latest. It sees it out of reset after the
-  fourth ``ring_clk`` edge that follows the rise of ``rst_n`` or after the
+  the fall of ``rst_n`` at the latest. It sees it out of reset, at the
+  latest, after the fourth ``ring_clk`` edge that follows the rise of ``rst_n`` or after the
   eighth edge that follows its fall, whichever is later.
 - A core-register frame whose last beat is sampled at or after the edge from
   which the node sees the core out of reset is performed normally. An earlier
@@ -502,7 +510,8 @@ Ring reset alone (``ring_rst_n`` low, ``rst_n`` high):
   both cases, so software reads the register back to find out.
 
 After either reset ends, the first transfer on each port is taken normally.
-``ft_out`` carries no reset and follows ``ft_in`` in every mode.
+``ft_out`` carries no reset and follows ``ft_in`` in functional mode, also
+during reset.
 
 Throughput
 ----------
