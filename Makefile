@@ -352,9 +352,12 @@ handoff_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) $(MACRO_LIBS)
 handoff_run = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_STEP=$(1) $(3) $(LAYOUT_RUN) flow/handoff.tcl
 
 # HANDOFF_MODEL_HOOK names a script of the layout tool's settings that a level's model
-# sessions source before the model is written. It is empty unless the level's view check
-# found the tool's defaults at odds with OpenSTA.
-HANDOFF_MODEL_HOOK :=
+# sessions source before the model is written. Every level's models time the inputs of a
+# gate that share one net one by one, as OpenSTA and sign-off do: out_ready passes such a
+# gate on its way into u_output in the grade, and since the port reset mend in release
+# 1.0's and 1.1's layouts too, where the tool's default gave the hold arc of out_ready
+# 3.4 to 4.2 ps more than static timing at TT and FF.
+HANDOFF_MODEL_HOOK := $(SEPARATE_INPUTS_HOOK)
 define handoff_model
 $(call timed,handoff,model_$(1)_$(2),$(call handoff_run,model,$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_HOOK=$(HANDOFF_MODEL_HOOK)),$(HANDOFF_WORK)/model_$(1)_$(2).log)
 
@@ -674,11 +677,9 @@ $(GRADE_LAYOUT_DIR)/signoff.done: $(GRADE_LAYOUT_DIR)/signoff_func.done $(GRADE_
 	@touch $@
 endif
 
-# Hand-off views of the grade. Its abstract must keep release 1.0's pins. Its models time
-# the inputs of a gate that share one net one by one, as OpenSTA does, since out_ready
-# passes such a gate on its way to u_output.out_valid.
+# Hand-off views of the grade. Its abstract must keep release 1.0's pins.
 grade-handoff: grade
-	@$(GRADE_MAKE) handoff HANDOFF_MODEL_HOOK=$(SEPARATE_INPUTS_HOOK)
+	@$(GRADE_MAKE) handoff
 
 grade-check-views: grade-source
 	@$(GRADE_MAKE) check-views VIEWS_REFERENCE=$(GRADE_OUTLINE)
@@ -808,11 +809,9 @@ $(FOUR_LAYOUT_DIR)/signoff.done: $(FOUR_LAYOUT_DIR)/signoff_func.done $(FOUR_LAY
 	@touch $@
 endif
 
-# Hand-off views of the derivative, with its abstract's pins held to its own final DEF. Its
-# models time the inputs of a gate that share one net one by one, as the grade's do, so
-# that they agree with sign-off's timing on any such gate behind a port.
+# Hand-off views of the derivative, with its abstract's pins held to its own final DEF.
 four-lane-handoff: four-lane
-	@$(FOUR_MAKE) handoff HANDOFF_MODEL_HOOK=$(SEPARATE_INPUTS_HOOK)
+	@$(FOUR_MAKE) handoff
 
 four-lane-check-views: four-lane-source
 	@$(FOUR_MAKE) check-views VIEWS_REFERENCE=$(FOUR_LAYOUT_DIR)/12_final.def

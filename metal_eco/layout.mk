@@ -173,7 +173,7 @@ metal-eco-reset-xcheck-miss: $(METAL_XCHECK_SRC)/patched.sum metal-eco-source
 .PHONY: metal-eco-handoff metal-eco-check-views metal-eco-views
 metal-eco-handoff: $(METAL_GDS)
 	@$(FOUR_MAKE) handoff HANDOFF_DIR=$(METAL_DIR)/handoff HANDOFF_SOURCE=$(METAL_LAYOUT_DIR)/final \
-	  HANDOFF_GDS=$(METAL_GDS) HANDOFF_MODEL_HOOK=$(SEPARATE_INPUTS_HOOK)
+	  HANDOFF_GDS=$(METAL_GDS)
 
 metal-eco-check-views: four-lane-source
 	@$(FOUR_MAKE) check-views HANDOFF_DIR=$(METAL_DIR)/handoff VIEWS_REFERENCE=$(METAL_BASE_DIR)/12_final.def
