@@ -470,7 +470,7 @@ endef
 
 $(eval $(call eco_stage,1_logic,logic,$(LAYOUT_DIR)/12_final.odb $(ECO_LAYOUT_DIR)/cones.tcl $(LAYOUT_DIR)/scan_chains.txt))
 $(eval $(call eco_stage,2_route,route,$(ECO_LAYOUT_DIR)/1_logic.odb))
-$(eval $(call eco_stage,3_repair,repair,$(ECO_LAYOUT_DIR)/2_route.odb))
+$(eval $(call eco_stage,3_repair,repair,$(ECO_LAYOUT_DIR)/2_route.odb $(LAYOUT_DIR)/12_final.def))
 
 # Any layout script in the flow's environment, as in make layout-run SCRIPT=path
 .PHONY: layout-run

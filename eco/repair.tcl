@@ -50,6 +50,30 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Release 1.0's cells, by name as its final DEF lists them, are locked through the repair
+# too: the repair legalizes the cells that it resizes, and would otherwise push a cell of
+# release 1.0 aside to make room for a larger ECO gate.
+proc plain {name} {
+  string map {\\ ""} $name
+}
+set release_cells [dict create]
+set def [open $build/12_final.def]
+set in_components 0
+while {[gets $def line] >= 0} {
+  if {[regexp {^COMPONENTS } $line]} { set in_components 1; continue }
+  if {!$in_components} continue
+  if {[regexp {^END COMPONENTS} $line]} break
+  if {[regexp {^\s*-\s+(\S+)\s} $line -> name]} { dict set release_cells [plain $name] 1 }
+}
+close $def
+set release_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $release_cells [plain [$inst getName]]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend release_locked $inst
+}
+puts "eco: [llength $release_locked] of release 1.0's [dict size $release_cells] cells locked through the repair"
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -64,6 +88,7 @@ if {$worst_hold < $hold_margin} {
   puts [format "eco: hold %.1f ps at worst, over the margin of %s ps: no hold repair" $worst_hold $hold_margin]
 }
 
+foreach inst $release_locked { $inst setPlacementStatus PLACED }
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
