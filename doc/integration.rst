@@ -8,9 +8,9 @@ what chip integration and test need beyond the interface document.
 Release 1.1 is release 1.0's routed block with one register more,
 ``BYTES_OUT``, added by an ECO. Its pins, outline, macros, power grid, bumps,
 clock roots and port budgets are release 1.0's, so a parent built on release
-1.0's views needs only the new views. Figures come from run 10
-(``runs/10_release.rst``), the release run of ``make signoff`` for both
-levels, and describe release 1.1 unless they name release 1.0. Release 1.2
+1.0's views needs only the new views. Figures come from run 23
+(``runs/23_port_reset.rst``), the sign-off of every level laid out again with
+the port reset mend, and describe release 1.1 unless they name release 1.0. Release 1.2
 adds a 1 GHz grade in the same outline and pins, release 1.3 a four-lane
 derivative in an outline of its own, and release 1.4 spare cells in that
 derivative and a metal-only ECO on it, each described in its own section
@@ -19,7 +19,7 @@ below.
 Outline and pins
 ----------------
 
-The die is 200.502 x 126.630 um (25,390 um2) with the core 1.08 um inside it.
+The die is 200.826 x 126.360 um (25,376 um2) with the core 1.08 um inside it.
 Signal pins are 0.084 um long on the die edge. West and east pins are on M4 and
 lie on the open span of their edge between the macro rows, top to bottom in the
 order of the interface document's port table, bus bits from 0. The
@@ -42,24 +42,24 @@ share the same x.
        ``scan_clk0`` to ``scan_clk3``, ``scan_en``, ``test_mode``,
        ``scan_in[31:0]``
      - M4
-     - y 81.516 down to 46.476
+     - y 81.276 down to 46.236
      - 0.240
    * - east
      - ``out_valid``, ``out_last``, ``out_data[63:0]``, ``out_lane[1:0]``,
        ``out_plane[3:0]``, ``out_pass[1:0]``, ``out_length[15:0]``,
        ``out_ready``, ``scan_out[31:0]``
      - M4
-     - y 81.516 down to 5.388
+     - y 81.276 down to 5.148
      - 0.624
    * - north
      - ``ft_in[264:0]``
      - M5
-     - x 68.508 to 131.868
+     - x 68.700 to 132.060
      - 0.240
    * - south
      - ``ft_out[264:0]``
      - M5
-     - x 68.508 to 131.868
+     - x 68.700 to 132.060
      - 0.240
 
 The ingest block should sit to the north and the wavelet engine to the south,
@@ -81,17 +81,17 @@ Clocks and timing models
      - the SoC's core clock
      - 1.176 ns (850 MHz)
      - ``func``
-     - 264 / 159
+     - 264 / 160
    * - ``ring_clk``
      - the register ring
      - 10 ns (100 MHz)
      - ``func``
-     - 102 / 61
+     - 103 / 62
    * - ``scan_clk0`` to ``scan_clk3``
      - the tester
      - 5 ns (200 MHz), rising 1.25 ns apart
      - ``shift``
-     - 233 to 256 / 139 to 154
+     - 231 to 254 / 139 to 154
 
 ``clk`` and ``ring_clk`` have no phase relation. In functional mode
 (``test_mode`` and ``scan_en`` at 0) use ``crux_ebc_func_SS.lib``,
@@ -148,11 +148,11 @@ every release.
      - at least 0 from the neighbour
 
 The budgets count from the mean clock arrival at the block's port registers,
-which sit within 24 ps of that mean at SS. The parent must therefore balance
+which sit within 16 ps of that mean at SS. The parent must therefore balance
 its neighbours' clocks to that arrival, which is about 264 ps at SS in
-releases 1.0 and 1.1 and 274 ps at SS in release 1.2. A neighbour clocked at
+releases 1.0 and 1.1 and 280 ps at SS in release 1.2. A neighbour clocked at
 the block's pin instead loses the insertion from its share. At 1 GHz the
-packetizer would then have 1,000 - (264 + 498) = 238 ps in place of 502 ps.
+packetizer would then have 1,000 - (280 + 498) = 222 ps in place of 502 ps.
 
 The block was signed off with every input driven by a BUFx4 and every output
 loaded with 3 fF. A model cannot carry the block's own exceptions: see Views.
@@ -333,21 +333,21 @@ at the workload's own power, which is the same limit.
 .. list-table::
    :header-rows: 1
 
-   * - Workload (run 10)
+   * - Workload (run 23)
      - Power (mW): total, SRAMs, cells
      - VDD drop, worst place
      - VSS drop, worst place
    * - functional peak, 850 MHz, bench run ``dense``
-     - 61.2, 45.2, 16.0
+     - 61.0, 45.2, 15.8
      - 1.23% (8.6 mV), lane 0 SRAM of bank 0
      - 1.47% (10.3 mV), lane 2 plane file
    * - scan shift, 200 MHz, random fill
-     - 36.0, 24.1, 11.9
+     - 35.9, 24.1, 11.8
      - 0.74% (5.2 mV), lane 0 SRAM of bank 0
      - 0.73% (5.1 mV), lane 2 plane file
 
-The ECO's 307 cells add 0.07 mW to the functional peak and 0.1 mW to shift
-against release 1.0 (61.1 and 35.9 mW in run 8), and leave the drop within
+The ECO's 311 cells add 0.07 mW to the functional peak and 0.1 mW to shift
+against release 1.0 (60.9 and 35.8 mW in run 23), and leave the drop within
 0.01 points.
 
 The SRAM power is an estimate on both counts: each SRAM's own Liberty view
@@ -363,12 +363,12 @@ the rail's bumps, the feed points of sign-off's static analysis.
 
    * - .. image:: ir_func_VDD.png
      - .. image:: ir_func_VSS.png
-   * - functional peak, VDD (run 10)
-     - functional peak, VSS (run 10)
+   * - functional peak, VDD (run 23)
+     - functional peak, VSS (run 23)
    * - .. image:: ir_shift_VDD.png
      - .. image:: ir_shift_VSS.png
-   * - scan shift, VDD (run 10)
-     - scan shift, VSS (run 10)
+   * - scan shift, VDD (run 23)
+     - scan shift, VSS (run 23)
 
 Release 1.2: the 1 GHz grade
 ----------------------------
@@ -378,9 +378,8 @@ SoC's faster part. It has release 1.1's function and cycle counts, and keeps
 the die, core, ports, pins, pin order, M8 and M9 straps and bumps of release
 1.0, so the parent keeps its floorplan and abstract and takes only the
 grade's timing models. Inside the core everything is built anew: synthesis at
-1 GHz, placement, clock tree, chains and routing. Figures come from run 12
-(``runs/12_release.rst``), the release run of release 1.2, and equal those of
-run 11 (``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
+1 GHz, placement, clock tree, chains and routing. Figures come from run 23
+(``runs/23_port_reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -392,11 +391,11 @@ run 11 (``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
      - 1.176 ns (850 MHz)
      - 1.000 ns (1 GHz)
    * - ``clk`` insertion at the port registers, SS / FF
-     - 264 / 159 ps
-     - 274 / 165 ps
+     - 264 / 160 ps
+     - 280 / 169 ps
    * - port registers from their mean, SS
-     - 24.4 ps
-     - 15.1 ps
+     - 17.3 ps
+     - 16.4 ps
    * - intake, neighbour / block
      - 470 / 706 ps
      - 400 / 600 ps
@@ -407,22 +406,22 @@ run 11 (``runs/11_grade_1ghz.rst``), the grade's sign-off in the working build.
      - 530 / 646 ps
      - 451 / 549 ps
    * - functional peak power (bench run ``dense``)
-     - 61.2 mW
+     - 61.0 mW
      - 71.7 mW
    * - drop in the functional peak, VDD and VSS
      - 1.23% and 1.47%
-     - 1.44% and 1.73%
+     - 1.44% and 1.72%
    * - scan shift power and drop, VDD and VSS
-     - 36.0 mW, 0.74% and 0.73%
+     - 35.9 mW, 0.74% and 0.73%
      - 38.9 mW, 0.83% and 0.80%
    * - scan chains
      - 352 to 361 flops
      - 354 and 355 flops
 
 The parent must balance the neighbours of the grade to its own insertion,
-274 ps at SS, as the port table above says. A neighbour clocked at the
+280 ps at SS, as the port table above says. A neighbour clocked at the
 block's pins loses that insertion from its share, and at 1 GHz the
-packetizer would then keep only 238 ps of its 502 ps. The ring, the register
+packetizer would then keep only 222 ps of its 502 ps. The ring, the register
 map, the resets and the shift clocks are unchanged. The feedthrough's bits 0
 to 7 shift in group 0, 8 to 82 in group 2, 83 to 157 in group 1 and 158 to 264
 in group 3, so a tester program of release 1.1 must take the grade's scan
@@ -448,12 +447,11 @@ rate. It keeps the ports, the pin order, the edge of each port group, the port
 budgets, the register map, the resets, the shift clocks and the bump pitch,
 so a parent built for release 1.1 swaps in a larger abstract and new timing
 models. ``ID`` reports four lanes, ``out_lane`` carries lanes 0 to 3, and
-block ``n`` goes to lane ``n mod 4``. Figures come from run 15
-(``runs/15_release.rst``), the release run of release 1.3, and equal those of
-run 14 (``runs/14_four_lane.rst``), the derivative's sign-off in the working
-build.
+block ``n`` goes to lane ``n mod 4``. Figures come from run 23
+(``runs/23_port_reset.rst``), on the derivative with the spare cells of
+release 1.4.
 
-The die is 229.014 x 144.450 um (33,081 um2), with the core 1.08 um inside
+The die is 229.392 x 144.180 um (33,074 um2), with the core 1.08 um inside
 it. The pins keep release 1.0's layers and order, on the derivative's own
 spans.
 
@@ -468,22 +466,22 @@ spans.
    * - west
      - as release 1.0, ``clk`` to ``scan_in[31]``
      - M4
-     - y 99.324 down to 50.268
+     - y 99.084 down to 50.028
      - 0.336
    * - east
      - as release 1.0, ``out_valid`` to ``scan_out[31]``
      - M4
-     - y 99.324 down to 46.620
+     - y 99.084 down to 46.380
      - 0.432
    * - north
      - ``ft_in[264:0]``
      - M5
-     - x 82.764 to 146.124
+     - x 82.956 to 146.316
      - 0.240
    * - south
      - ``ft_out[264:0]``
      - M5
-     - x 82.764 to 146.124
+     - x 82.956 to 146.316
      - 0.240
 
 .. list-table::
@@ -496,11 +494,11 @@ spans.
      - 3 and 9
      - 4 and 12
    * - ``clk`` insertion at the port registers, SS / FF
-     - 264 / 159 ps
-     - 300 / 183 ps
+     - 264 / 160 ps
+     - 293 / 177 ps
    * - port registers from their mean, SS / FF (clock report)
-     - 24.2 / 14.0 ps
-     - 16.2 / 9.6 ps
+     - 15.2 / 14.6 ps
+     - 8.6 / 5.5 ps
    * - intake, neighbour / block
      - 470 / 706 ps
      - 470 / 706 ps
@@ -511,14 +509,14 @@ spans.
      - 530 / 646 ps
      - 530 / 646 ps
    * - functional peak power (bench run ``dense``)
-     - 61.2 mW
+     - 61.0 mW
      - 80.6 mW
    * - drop in the functional peak, VDD and VSS
      - 1.23% and 1.47%
-     - 1.57% and 1.34%
+     - 1.61% and 1.35%
    * - scan shift power and drop, VDD and VSS
-     - 36.0 mW, 0.74% and 0.73%
-     - 48.2 mW, 0.94% and 0.66%
+     - 35.9 mW, 0.74% and 0.73%
+     - 48.4 mW, 0.96% and 0.67%
    * - scan chains
      - 352 to 361 flops
      - 459 and 460 flops
@@ -529,11 +527,11 @@ spans.
 Both shares of each port budget follow the convention of release 1.2: the
 neighbour's share counts from the neighbour's clock, balanced to the block's
 mean insertion at its port registers, and the block keeps the rest of the
-period. The derivative's insertion is 36 ps longer than release 1.1's, so the
+period. The derivative's insertion is 29 ps longer than release 1.1's, so the
 parent must balance the quantizer, the packetizer, the register ring's node
-and the ingest and wavelet blocks to 300 ps at SS (183 ps at FF). A neighbour
+and the ingest and wavelet blocks to 293 ps at SS (177 ps at FF). A neighbour
 clocked at the block's pins loses that insertion from its share, which would
-leave the packetizer 1,176 - (300 + 586) = 290 ps of its 590 ps.
+leave the packetizer 1,176 - (293 + 586) = 297 ps of its 590 ps.
 
 The block time stays 5,025 cycles for a 12-plane natural-image block, so each
 lane keeps its rate of 217 samples per 1,000 cycles and the array codes 868.
@@ -563,68 +561,57 @@ other and the abstract's pins to the derivative's final DEF.
 Release 1.4: spare cells and the metal-only ECO
 -----------------------------------------------
 
-Release 1.4's derivative ``crux_ebc_4lane`` is release 1.3's with 693 spare
-cells in 33 islands of 21 cells, 24 on a 30 um grid over the standard-cell
-area and 9 closer to the core registers, the ring node, the intake and the
-output assembler (``doc/specification.rst``, Release 1.4). The outline, pins,
-pin order, port budgets, clocks and bumps are release 1.3's, and its floorplan
-database is byte for byte release 1.3's, so the abstract's pins and the spans
-above do not change. Each spare is named by island, kind and index
+Release 1.4's derivative ``crux_ebc_4lane`` is release 1.3's with 672 spare
+cells in 32 islands of 21 cells, 24 on a 30 um grid over the standard-cell
+area and 8 closer to the core registers, the ring node, the intake and the
+output assembler (``doc/specification.rst``, Release 1.4). Its outline and
+pins are the ones above, and its pin order, port budgets, clocks and bump
+pitch are release 1.3's. Each spare is named by island, kind and index
 (``spare_r2c3_nand2_0``), its inputs sit on its island's tie cells and its
 outputs are open. Gates and ties carry ``dont_touch`` in the database, so a
-later ECO clears it on the spares that it takes. Figures come from run 17
-(``runs/17_spare_base.rst``).
+later ECO clears it on the spares that it takes. Figures come from run 23
+(``runs/23_port_reset.rst``).
 
 The ECO level ``crux_ebc_4lane_eco1`` is that base with ``STATUS.idle`` and
 metal revision 0x02 made from 20 of the spares and new wires alone. Its cells,
 their places, the pins, the outline, the clock tree and the layers M8, V8 and
 M9 are the base's, so a parent swaps in new masks and new timing models, and
 the abstract stays the base's (``make metal-eco-check-views`` holds its pins
-to the base's final DEF). Figures come from run 18
-(``runs/18_metal_eco.rst``).
+to the base's final DEF). Figures come from run 23.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3
      - Release 1.4 base
      - Release 1.4 ECO
    * - ``ID``
      - ``0xEBC0_0401``
-     - ``0xEBC0_0401``
      - ``0xEBC0_0402``
    * - ``STATUS`` bit 9
      - 0
-     - 0
      - ``idle``
    * - spare cells (free)
-     - none
-     - 693
-     - 673
+     - 672
+     - 652
    * - masks that differ from the base
-     - (none)
      - (none)
      - M2 to M7 and V1 to V6
    * - ``clk`` insertion at the port registers, SS / FF
-     - 300 / 183 ps
-     - 306 / 185 ps
-     - 306 / 185 ps
+     - 293 / 177 ps
+     - 293 / 177 ps
    * - port registers from their mean, SS / FF (clock report)
-     - 16.2 / 9.6 ps
-     - 19.2 / 9.6 ps
-     - 19.2 / 9.6 ps
+     - 8.6 / 5.5 ps
+     - 8.6 / 5.5 ps
    * - functional peak power, drop VDD and VSS
-     - 80.6 mW, 1.57% and 1.34%
-     - 80.7 mW, 1.57% and 1.34%
-     - 80.7 mW, 1.57% and 1.34%
+     - 80.6 mW, 1.61% and 1.35%
+     - 80.6 mW, 1.61% and 1.35%
    * - scan shift power, drop VDD and VSS
-     - 48.2 mW, 0.94% and 0.66%
-     - 48.3 mW, 0.94% and 0.66%
-     - 48.3 mW, 0.94% and 0.66%
+     - 48.4 mW, 0.96% and 0.67%
+     - 48.4 mW, 0.96% and 0.67%
 
-The ECO reroutes 56 nets on M2 and M3 only. The old wires of the 12 source
-nets that it extends also ran on M4 to M7, and they are removed where the new
+The ECO reroutes 55 nets on M2 and M3 only. The old wires of the source nets
+that it extends also ran on M4 to M7, and they are removed where the new
 route replaces them, which is why those masks and their vias differ as well.
 M1 keeps its geometry. A later metal ECO on this base can start from the ECO
 level's database, whose free spares stay on their ties.

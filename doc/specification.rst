@@ -417,8 +417,8 @@ synthesis, with four lanes, gave 63,317 cells, so the block has three lanes.
 The lanes grew between the two syntheses because the pass engine gained its
 state read stage. The three-lane count is from the synthesis of the release
 run (``runs/08_release.rst``) with registers kept, and SLVT cells are 2.6% of
-it. The final netlist holds 63,560 cells after the clock tree, the repairs
-and the hold ECO, fillers and taps aside.
+it. In run 23 the final netlist holds 64,029 cells after the clock tree, the
+repairs and the hold ECO, fillers and taps aside.
 
 Clocks and resets
 -----------------
@@ -498,9 +498,9 @@ Floorplan
 
 The outline is a rectangle with width to height of 1.6:1 sized for 52%
 starting utilization, counted as the standard-cell area of the synthesized
-netlist plus the macro area, over the core area. In the release run, 7,779
-um2 of cells and 5,056 um2 of macros give a core of 198.342 x 124.470 um
-(24,688 um2) and a die of 200.502 x 126.630 um (25,390 um2).
+netlist plus the macro area, over the core area. In run 23, 7,772 um2 of
+cells and 5,056 um2 of macros give a core of 198.666 x 124.200 um (24,674 um2)
+and a die of 200.826 x 126.360 um (25,376 um2).
 
 Each lane owns one quadrant: lane 0 north-west, lane 1 north-east and lane 2
 south-west. Its two SRAMs and its plane-state file sit flush with the north
@@ -616,8 +616,8 @@ Utilization
 ~~~~~~~~~~~
 
 The ECO level has no floorplan of its own. Its starting utilization is the
-patched synthesis's standard cells (56,423 cells, 7,814 um2) with the macros
-(5,056 um2) on release 1.0's core of 24,688 um2: 52.1%. The SLVT share and the
+patched synthesis's standard cells (56,630 cells, 7,824 um2 in run 23) with
+the macros (5,056 um2) on release 1.0's core of 24,674 um2: 52.2%. The SLVT share and the
 static drop are measured on the ECO's own database.
 
 Release 1.2: 1 GHz speed grade
@@ -693,11 +693,10 @@ Outline
 The grade's floorplan takes the die, the core, the rows and the pins from
 release 1.0's final layout instead of sizing the core from the netlist at 52%
 starting utilization. The 52% rule sized the 850 MHz outline, and release
-1.1's synthesis alone would already give a die 0.54 um wider (201.042 um
-against 200.502 um) and so move the east pins. Measured as the grade's
-synthesized cells plus the macros over that fixed core, the grade's starting
-utilization is 52.3% (56,973 cells of 7,863 um2 and the macros' 5,056 um2 on
-the core of 24,688 um2). The floorplan check holds the grade to the fixed
+1.1's synthesis alone would already give a slightly different die and so move
+the east pins. Measured as the grade's synthesized cells plus the macros over
+that fixed core, the grade's starting utilization is 52.3% (56,993 cells of
+7,848 um2 and the macros' 5,056 um2 on the core of 24,674 um2, run 23). The floorplan check holds the grade to the fixed
 outline in place of the 52% setting, and a global route without overflow
 shows that the cells still fit.
 
@@ -899,10 +898,10 @@ Outline
 ~~~~~~~
 
 The outline is sized like release 1.0's, from this synthesis, at 52% starting
-utilization and a core of width to height 1.6:1. The 10,041 um2 of cells and
-the 6,742 um2 of the 12 macros need a core of 32,275 um2. The core height of
-142.03 um rounds up to 527 rows of 0.27 um, and the width follows on the site
-grid:
+utilization and a core of width to height 1.6:1. In run 23 the 10,037 um2 of
+cells and the 6,742 um2 of the 12 macros need a core of 32,267 um2. The core
+height of 142.01 um rounds up to 526 rows of 0.27 um, and the width follows on
+the site grid:
 
 .. list-table::
    :header-rows: 1
@@ -911,11 +910,11 @@ grid:
      - Four lanes
      - Three lanes (release 1.0)
    * - core
-     - 226.854 x 142.290 um, ratio 1.594
-     - 198.342 x 124.470 um, ratio 1.593
+     - 227.232 x 142.020 um, ratio 1.600
+     - 198.666 x 124.200 um, ratio 1.600
    * - die
-     - 229.014 x 144.450 um (33,081 um2)
-     - 200.502 x 126.630 um (25,390 um2)
+     - 229.392 x 144.180 um (33,074 um2)
+     - 200.826 x 126.360 um (25,376 um2)
    * - starting utilization
      - 52.0%
      - 52.0%
@@ -931,9 +930,9 @@ south-west and lane 3 south-east. A lane's two SRAMs and its plane-state file
 form a row flush with its outer edge (north for lanes 0 and 1, south for lanes
 2 and 3) at the outer end, as in release 1.0, mirrored so that their M4 pins
 face the lane's context formation and never turned by 90 degrees. Each row is
-56.8 um long with the 5 um clearances, so the macro-free centre band is 113.2
+56.8 um long with the 5 um clearances, so the macro-free centre band is 113.6
 um wide and carries the feedthrough from north to south. The west and east
-pins lie on the open span of 54.2 um between each edge's two macro rows, in
+pins lie on the open span of 53.9 um between each edge's two macro rows, in
 the interface's order.
 
 The floorplan is release 1.0's script, which already places a fourth row in
@@ -1097,17 +1096,17 @@ toggles. Outputs are left open. An island is 2.377 um2
 in five rows of at most 2.16 um.
 
 The islands lie on a grid over the standard-cell area. The core spans (1.08,
-1.08) to (227.93, 143.37) um. Each half beside the 16 um feedthrough column is
-105.4 um wide and takes round(105.4 / 30) = 4 columns at a 30 um pitch,
-centred in the half (x = 8.79, 38.79, 68.79, 98.79, 130.22, 160.22, 190.22
-and 220.22 um), and the 142.3 um core height takes round(142.3 / 30) = 5 rows (y = 12.22 to
-132.22 um).
+1.08) to (228.31, 143.10) um. Each half beside the 16 um feedthrough column is
+105.6 um wide and takes round(105.6 / 30) = 4 columns at a 30 um pitch,
+centred in the half (x = 8.89, 38.89, 68.89, 98.89, 130.50, 160.50, 190.50
+and 220.50 um), and the 142.0 um core height takes round(142.0 / 30) = 5 rows
+(y = 12.09 to 132.09 um).
 Of the 40 spots, 24 are clear of the 12 macros with their 5 um pin clearance
 and of the feedthrough column. Four closer zones add islands where changes of
 function land: the box of the middle 90% of the cells of the core registers,
 the ring node, the intake and the output assembler, with a 5 um margin, gets a
 15 um lattice, and a spot within 11.25 um of an island already taken is left
-out. That adds 2, 2, 3 and 2 islands. Each island then moves up to 3 um to the
+out. In run 23 that adds 2, 2, 1 and 3 islands. Each island then moves up to 3 um to the
 least crowded footprint near its spot, so that legalization disturbs few
 placed cells. The islands are named by grid row and column (``r2c3``) or by
 zone, row and column (``z1r0c1``), and each cell by island, kind and index
@@ -1119,11 +1118,11 @@ zone, row and column (``z1r0c1``), and each cell by island, kind and index
    * - Item
      - Value
    * - islands
-     - 33 (24 on the grid, 9 in the zones)
+     - 32 (24 on the grid, 8 in the zones)
    * - spare cells
-     - 693 (21 an island)
+     - 672 (21 an island)
    * - spare cell area
-     - 78.4 um2, 0.65% of the final 12,111.6 um2 of standard cells
+     - 76.0 um2, 0.63% of the final 12,070.8 um2 of standard cells
    * - starting utilization
      - unchanged (the synthesized cells and macros over the core)
 
@@ -1143,7 +1142,7 @@ spares its sizing pass, which also resizes paths that met, resized 11,201
 cells, and setup at sign-off fell from +86.1 to +47.6 ps. The derivative's
 settings therefore hold that repair to the cells of failing paths, as the
 global-route stage's repair already is, and the base then signs off at
-+77.0 ps with hold at +14.6 ps (``runs/17_spare_base.rst``).
++69.0 ps with hold at +13.8 ps (run 23, ``runs/23_port_reset.rst``).
 
 The metal-only ECO
 ~~~~~~~~~~~~~~~~~~
@@ -1180,7 +1179,7 @@ script takes for each gate the nearest free spare of its kind, clears
 ties to the nets and connects their outputs. It adds, removes, moves and
 resizes no cell, and checks that at its end.
 
-.. list-table:: Gate-level mapping (base of run 17)
+.. list-table:: Gate-level mapping (base of run 23)
    :header-rows: 1
 
    * - Gate
@@ -1189,15 +1188,15 @@ resizes no cell, and checks that at its end.
      - Function
    * - ``intake_taken``
      - NOR2
-     - ``r2c1``
+     - ``z1r0c0``
      - no block at the intake's last beat or in ``block_accepted``
    * - ``west_descriptors``, ``west_intake``, ``west_lanes``, ``west_quiet``
      - AND2, NAND2, NAND2, NOR2
-     - ``z2r1c3``
+     - ``z1r1c0``
      - descriptors of lanes 0 and 2, then the west half quiet
    * - ``lane0_quiet``, ``lane2_quiet``
      - NOR2, NOR2
-     - ``r3c2``, ``z1r0c1``
+     - ``z1r0c0``, ``r1c2``
      - lane entry register and busy bit of lanes 0 and 2
    * - ``lane1_quiet``, ``lane3_quiet``
      - NOR2, NOR2
@@ -1222,29 +1221,29 @@ resizes no cell, and checks that at its end.
        ``STATUS`` read, into the read-data register's select gate
    * - ``local_frame``, ``id_read``
      - NAND2, NAND2
-     - ``r2c3``, ``r2c2``
+     - ``r2c3``, ``z0r1c0``
      - the node's own local-read select: a complete frame for this node,
        a read, address 0x00
    * - ``id_bit0``, ``id_load``, ``id_bit1``
      - AO22, NOR2, OR2
-     - ``r2c3``
+     - ``z0r1c0``, ``r2c3``, ``r2c3``
      - ``ID`` bit 0 cleared and bit 1 set on that select alone
 
-The 20 gates come from 10 islands. ``ID`` is returned by the ring node itself,
+The 20 gates come from 9 islands. ``ID`` is returned by the ring node itself,
 which loads it into its frame register ``data_low``, the register that passing
 and returning frames load too. The revision gates therefore act on the D pins
 of ``data_low[0]`` and ``data_low[1]`` and are qualified by the node's own
 local-read select, never by the address alone.
 
-The ECO changes 56 nets: the 15 source nets of ``idle`` and the two
+The ECO changes 55 nets: the 15 source nets of ``idle`` and the two
 ``STATUS`` decode nets of the read path, 4 nets of the local-read select, the
 two old D nets of ``data_low[0]`` and ``[1]`` and the old bit-9 net of the
-read path, the 20 new gate outputs and 12 tie nets that lose loads. The plan's
+read path, the 20 new gate outputs and 11 tie nets that lose loads. The plan's
 figure of about 30 assumed about eight source nets. The level's goal of at
-most 60 nets routed again stays twice the plan's count, which these 56 meet.
+most 60 nets routed again stays twice the plan's count, which these 55 meet.
 
 Routing holds every other wire. In a scratch session read from the DEF every
-unchanged net becomes special with its own shapes, only the 56 nets are
+unchanged net becomes special with its own shapes, only the 55 nets are
 routed, from M2 up to the lowest top layer that leaves no violation, and their
 wiring is spliced into the patched DEF. The clock nets' wires are compared from
 end to end with the base's and must be equal. Sign-off's ``[frozen]`` table
@@ -1256,14 +1255,15 @@ Timing and power of the ECO
 
 No cell is sized, so the new paths must meet timing with the spares where
 they stand. The ``idle`` tree puts up to five new gates in a row, and the
-ECO's 56 nets take 1,230 um of new wire on M2 and M3, the longest 110 um (the
-intake's ``block_accepted``, carried to the west half's gate). It feeds a
-read path that had about 490 ps of setup slack at SS, and the revision gates
-add two levels in front of ``data_low``, whose paths had over 800 ps. Hold on
-these paths is set by the existing registers and the new gates' delay, so it
-can only grow. Run 18 measured +282.9 ps of setup on the ``idle`` path and over
-+718 ps on the revision paths at SS, and 54.1 ps or more of hold on them at FF
-(``runs/18_metal_eco.rst``). The ECO adds no switching logic that toggles with the data
+ECO's 55 nets take 1,175 um of new wire on M2 and M3 in run 23, the longest
+107 um (the intake's ``block_accepted``, carried to the ``intake_taken`` gate
+in the ring node's zone). It feeds a read path that has about 460 ps of
+setup slack at SS on the base, and the revision gates add two levels in front
+of ``data_low``, whose paths have over 840 ps. Hold on these paths is set by
+the existing registers and the new gates' delay, so it can only grow. In run
+23 ``make metal-eco-paths`` measured +219.0 ps of setup on the ``idle`` path
+and over +755 ps on the revision paths at SS, and 50.3 ps or more of hold on
+them at FF (``runs/23_port_reset.rst``). The ECO adds no switching logic that toggles with the data
 beyond 20 small gates, so power and drop stay the base's within rounding, and
 sign-off judges them again on the ECO's database.
 
