@@ -19,3 +19,4 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-21,ed400f1 (working build; metal-only ECO on the spare base),signoff,+77.0,0,+14.8,0,0,12119.7,"run 18: crux_ebc_4lane_eco1: STATUS.idle and ID revision 0x02 from 20 spares on 10 islands, 56 nets routed again on M2 and M3 with every other wire held; SIGNOFF PASS for both variants with --record, frozen ports, pins, pin order, outline, clock tree, placement, base layers, M8, V8 and M9 with 0 changes, goals 0 cells added, removed, moved or resized and 56 of 60 nets; clock nets' wires equal to the base's; 12 masks differ (M2 to M7, V1 to V6); the functional run of the pair stopped without a verdict and was run again alone"
 2026-12-21,8cfa44c (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 20: release run of make signoff with --release for all five levels from one clean clone; SIGNOFF PASS for crux_ebc-func and -shift (28 passed each; lock not applicable, passed alone afterwards), crux_ebc_eco1-func and -shift (29; the same), crux_ebc_1ghz-func and -shift (30), crux_ebc_4lane-func and -shift (29) and crux_ebc_4lane_eco1-func and -shift (30), record included; the derivative's functional run was stopped by the kernel for memory when both four-lane runs started together (47.9 GB) and was made again by hand in the same clone; final DEFs equal to the working build's; flush, reset check, targets and every level's other checks pass; views of every level pass; figures above are the base with spares"
 2026-12-22,16f9e16 (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 21: release run of make signoff with --release for all five levels from one clean clone, the four-lane runs one at a time; SIGNOFF PASS for all ten variants (crux_ebc 29 each, crux_ebc_eco1 30, crux_ebc_1ghz 30, crux_ebc_4lane 29, crux_ebc_4lane_eco1 30), record included; the kernel stopped crux_ebc_eco1-shift for memory at 00:02 (48.0 GB) and one make call in the same clone made it again; every report figure equal to run 20's; final DEFs equal to the working build's; 23:01 to 04:07, make exit 0; figures above are the base with spares"
+2026-12-22,7858d62 (working build; port reset mend; release 1.1 ECO and views made again after 309e1c1 and fcc3e54),signoff,+47.9,0,+16.1,0,0,9302.3,"run 23: every level laid out again from the mended RTL (commit facaa8e) in an empty working build; make signoff with --record: SIGNOFF PASS for crux_ebc (28 each), crux_ebc_eco1 (29 each, made again after its repair stage moved one cell of release 1.0), crux_ebc_1ghz (29), crux_ebc_4lane (28) and crux_ebc_4lane_eco1 (29); flush, reset check, targets and other checks pass; views of every level pass (1.0 and 1.1 made again with the model hook); record renewed, release bars not applied; figures above are release 1.0's"

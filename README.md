@@ -19,108 +19,88 @@ alone.
 
 <img src="doc/layout_4lane.png" alt="Routed layout of the four-lane derivative" width="480">
 
-The routed four-lane derivative of release 1.4, 229.0 x 144.5 um, with its 33
-spare-cell islands marked as dark squares. Each lane owns a quadrant, with its
-row of SRAMs flush with the north edge (lanes 0 and 1) or the south edge
-(lanes 2 and 3) at the outer end, and the feedthrough crosses the macro-free
-centre band from north to south, where no island stands. The west and east
-pins lie on the open spans between the macro rows. The layouts of release 1.1
-and the grade are `doc/layout.png` and `doc/layout_1ghz.png`.
+The routed four-lane derivative of release 1.4, 229.4 x 144.2 um, with its 32
+spare-cell islands marked as dark squares (run 23). Each lane owns a quadrant,
+with its row of SRAMs flush with the north edge (lanes 0 and 1) or the south
+edge (lanes 2 and 3) at the outer end, and the feedthrough crosses the
+macro-free centre band from north to south. The west and east pins lie on the
+open spans between the macro rows. The layouts of release 1.1 and the grade
+are `doc/layout.png` and `doc/layout_1ghz.png`.
 
 ## Targets and results
 
-The figures come from run 21 (`runs/21_release.rst`), the release run of
-release 1.4: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
-commit 16f9e16 with an empty build folder, which builds and signs off release
-1.0's level (`crux_ebc`), the release 1.1 ECO level (`crux_ebc_eco1`), the
-1 GHz grade (`crux_ebc_1ghz`), the four-lane derivative with its spare cells
-(`crux_ebc_4lane`) and the metal-only ECO on it (`crux_ebc_4lane_eco1`), and
-builds and checks the hand-off views of each. All ten sign-off variants give
-SIGNOFF PASS under the release bars, the record check included, so every
-main figure lies within 2% of `runs/signoff.csv`; one of them, the release
-1.1 ECO level's shift run, was made again by one `make` call in the same clone
-after the kernel had stopped it for memory (see Status). Every figure of the
-reports equals run 20's, the simulators' run times aside. The five final DEFs
-equal the working build's and run 20's: the three-lane levels' those of runs
-12 and 15, the base with spares run 17's (inputs of commit 75a48a0) and the
-ECO run 18's (inputs of commit ed400f1). The release 1.3 column is run 15's
-(`runs/15_release.rst`), whose derivative without spares release 1.4
-supersedes. Release 1.0 is commit fef3623, release 1.1 is commit a4fd3c1,
-release 1.2 is commit c135dc7, release 1.3 is commit 0b85588 and release 1.4
-is commit 16f9e16 (first signed off at commit 8cfa44c by run 20); a fresh clone
-carries no tags, so the commits name them.
+The figures come from run 23 (`runs/23_port_reset.rst`): `make signoff
+SIGNOFF_FLAGS=--record` in the working build, begun empty, on the inputs of
+commit 7858d62, which lays out every level again with the port reset mend of
+commit facaa8e, with the release 1.1 ECO level's stages and sign-off made
+again after commit 309e1c1 and release 1.0's and 1.1's views after commit
+fcc3e54. All ten sign-off variants give SIGNOFF PASS, and the run renewed
+`runs/signoff.csv`; the release bars and the record check were not applied,
+since they need a run of their own (see Status). Every level's flush, reset
+check, target checks and other checks pass, and the views of all five levels
+pass their check.
 
-| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.3 derivative (`crux_ebc_4lane`) | Release 1.4 base (`crux_ebc_4lane`) | Release 1.4 ECO (`crux_ebc_4lane_eco1`) |
-|---|---|---|---|---|---|---|---|
-| Setup, SS, `func` | slack >= 0 at the level's period | +78.6 ps at 1.176 ns (C/CT/byte-out loop) | +39.6 ps at 1.176 ns (byte counter's adder) | +37.2 ps at 1.000 ns (context former) | +86.1 ps at 1.176 ns (MRP byte-out loop) | +77.0 ps at 1.176 ns (MRP byte-out loop) | +77.0 ps at 1.176 ns (the base's worst path) |
-| Setup, SS, `shift` | slack >= 0 at 5 ns | +330.0 ps | +306.9 ps | +340.8 ps | +310.0 ps | +320.2 ps | +320.0 ps |
-| Hold, FF and SS, `func` and `shift` | slack >= 0 | +16.4 ps (FF), +38.8 ps (SS) | +16.4 ps (FF), +38.8 ps (SS) | +16.1 ps (FF), +40.0 ps (SS) | +16.0 ps (FF), +39.3 ps (SS) | +14.6 ps (FF), +39.5 ps (SS) | +14.8 ps (FF), +39.5 ps (SS) |
-| Clock skew, functional tree | 80 ps | 34.8 ps | 34.4 ps | 26.2 ps | 26.6 ps | 35.5 ps | 35.5 ps |
-| Port registers from their mean arrival | 30 ps | 24.6 ps | 24.4 ps | 15.1 ps | 16.2 ps | 19.2 ps | 19.2 ps |
-| `clk` insertion at the port registers, SS | (none) | 264 ps | 264 ps | 274 ps | 300 ps | 306 ps | 306 ps |
-| SLVT share of cells | <= 25% | 2.8% (1,766 of 63,560) | 2.8% (1,812 of 63,867) | 3.1% (2,035 of 64,880) | 2.7% (2,238 of 81,675) | 2.7% (2,196 of 82,806) | 2.7% (2,196 of 82,806) |
-| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.47% (61.1 mW) | VDD 1.23%, VSS 1.47% (61.2 mW) | VDD 1.44%, VSS 1.73% (71.7 mW) | VDD 1.57%, VSS 1.34% (80.6 mW) | VDD 1.57%, VSS 1.34% (80.7 mW) | VDD 1.57%, VSS 1.34% (80.7 mW) |
-| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.74%, VSS 0.73% (36.0 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) | VDD 0.94%, VSS 0.66% (48.2 mW) | VDD 0.94%, VSS 0.66% (48.3 mW) | VDD 0.94%, VSS 0.66% (48.3 mW) |
-| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops | passes, 32 chains of 459 and 460 flops | passes, 32 chains of 459 and 460 flops | passes, 32 chains of 459 and 460 flops |
-| Four-state reset check, final netlist | passes | passes | passes | passes, at 1.176 ns and at 1.000 ns (run 16) | passes | passes | passes, with `idle` known and 1 after reset |
-| Ring latency bounds, bench at the rated period | pass | passes | passes | passes on the RTL and final netlist, at 1.176 ns and at 1.000 ns (run 16) | passes | passes | passes |
-| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles |
-| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 | 216.7 (650 Msamples/s for the array at 1 GHz) | 217.0 (868 for the array, 738 Msamples/s) | 217.0 (868 for the array) | 217.0 (868 for the array) |
-| Size | about 50,000 cells (derivative: at most 100,000) | 56,028 synthesized, 63,560 final | 56,423 synthesized, 63,867 final | 56,973 synthesized, 64,880 final | 71,708 synthesized, 81,675 final (ceiling 100,000) | 71,708 synthesized, 82,806 final with 693 spares | 72,374 synthesized from the patched RTL, 82,806 final, no cell added |
-| Die area | <= 25,479 um2 (derivative: set by its synthesis) | 25,390 um2 (200.502 x 126.630 um) | the same outline | the same outline | 33,081 um2 (229.014 x 144.450 um), its own outline | 33,081 um2, release 1.3's outline (goal: at most 33,082 um2) | the same outline |
-| Starting utilization, outline | 52% within 0.5 points, 1.6:1 within 0.02 (grade: release 1.0's outline) | 52.0%, core 198.3 x 124.5 um | 52.1% on the same core | 52.3% on the same core | 52.0%, core 226.9 x 142.3 um, ratio 1.594 | 52.0% on release 1.3's core | 52.0% on the same core (no cell added) |
-| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same | the same | the same | the same | M2 and M3 for the new wires |
-| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% (four lanes) | 98.7% and 98.9% (four lanes) | 98.7% and 98.9% (patched RTL) |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% (four lanes) | 96.7% and 95.0% (four lanes) | 96.7% and 95.0%; both hand-made mutants of `idle` caught |
-| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 307, 0, 0; 491 | (none) | (none) | (none) | 0, 0, 0, and 0 resized; 56 (goals 0, 0, 0, 0; 60) |
-| Ports, pins, pin order, outline against the level's start | unchanged | (none) | unchanged, with clock tree, placement, M8 and M9 | unchanged against release 1.1 | (none; release 1.0's port order and edges on its own outline) | (none; floorplan database byte for byte release 1.3's) | unchanged against the base, with clock tree, placement, base layers, M8, V8 and M9 |
-| Spare cells | about 35 islands of about 20 cells (plan) | (none) | (none) | (none) | (none) | 693 in 33 islands | 20 used on 10 islands, 673 free |
-| Masks changed by the ECO | fewer is better | (none) | (none) | (none) | (none) | (none) | 12: M2 to M7 and V1 to V6 |
+| Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.4 base (`crux_ebc_4lane`) | Release 1.4 ECO (`crux_ebc_4lane_eco1`) |
+|---|---|---|---|---|---|---|
+| Setup, SS, `func` | slack >= 0 at the level's period | +47.9 ps at 1.176 ns (CUP engine's MQ interval) | +35.5 ps at 1.176 ns (byte counter's adder) | +41.0 ps at 1.000 ns (SPP engine's byte-out) | +69.0 ps at 1.176 ns (byte counter's adder) | +69.0 ps at 1.176 ns (the base's worst path) |
+| Setup, SS, `shift` | slack >= 0 at 5 ns | +287.8 ps | +230.6 ps | +407.7 ps | +303.5 ps | +303.4 ps |
+| Hold, FF and SS, `func` and `shift` | slack >= 0 | +16.1 ps (FF), +39.5 ps (SS) | +16.0 ps (FF), +39.5 ps (SS) | +16.5 ps (FF), +40.5 ps (SS) | +13.8 ps (FF), +39.6 ps (SS) | +13.8 ps (FF), +39.6 ps (SS) |
+| Clock skew, functional tree | 80 ps | 31.0 ps | 30.4 ps | 26.4 ps | 30.6 ps | 30.6 ps |
+| Port registers from their mean arrival | 30 ps | 17.3 ps | 17.3 ps | 16.4 ps | 11.4 ps | 11.4 ps |
+| `clk` insertion at the port registers, SS (clock report) | (none) | 263 ps | 264 ps | 280 ps | 293 ps | 293 ps |
+| SLVT share of cells | <= 25% | 1.4% (879 of 64,029) | 1.4% (920 of 64,340) | 3.1% (2,007 of 64,427) | 3.3% (2,673 of 81,702) | 3.3% (2,673 of 81,702) |
+| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.46% (60.9 mW) | VDD 1.23%, VSS 1.47% (61.0 mW) | VDD 1.44%, VSS 1.72% (71.7 mW) | VDD 1.61%, VSS 1.35% (80.6 mW) | VDD 1.61%, VSS 1.35% (80.6 mW) |
+| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.8 mW) | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) | VDD 0.96%, VSS 0.67% (48.4 mW) | VDD 0.96%, VSS 0.67% (48.4 mW) |
+| Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops | passes, 32 chains of 459 and 460 flops | passes, 32 chains of 459 and 460 flops |
+| Four-state reset check, final netlist | passes | passes | passes | passes | passes | passes, with `idle` known and 1 after reset |
+| Ring latency bounds, bench at the rated period | pass | passes | passes | passes on the final netlist at 1.176 ns and at 1.000 ns | passes | passes |
+| Block time, 12-plane natural-image block | <= 6,500 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles | 5,025 cycles |
+| Rate per lane | >= 157.5 samples per 1,000 cycles | 216.7 (650 for the array) | 216.7 | 216.7 (650 Msamples/s for the array at 1 GHz) | 217.0 (868 for the array, 738 Msamples/s) | 217.0 (868 for the array) |
+| Size | about 50,000 cells (derivative: at most 100,000) | 56,213 synthesized, 64,029 final | 56,630 synthesized, 64,340 final | 56,993 synthesized, 64,427 final | 70,992 synthesized, 81,702 final with 672 spares | 72,389 synthesized from the patched RTL, 81,702 final, no cell added |
+| Die area | <= 25,479 um2 (derivative: set by its synthesis) | 25,376 um2 (200.826 x 126.360 um) | the same outline | the same outline | 33,074 um2 (229.392 x 144.180 um) | the same outline |
+| Starting utilization, outline | 52% within 0.5 points, 1.6:1 within 0.02 (grade: release 1.0's outline) | 52.0%, core 198.7 x 124.2 um | 52.2% on the same core | 52.3% on the same core | 52.0%, core 227.2 x 142.0 um, ratio 1.600 | 52.0% on the same core (no cell added) |
+| Signal layers | M1 to M7 | M2 to M7 used, M8 and M9 power only | the same | the same | the same | M2 and M3 for the new wires |
+| Router and DRC violations | 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Coverage, lines and branches | 90% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% | 98.7% and 98.9% (four lanes) | 98.7% and 98.9% (patched RTL) |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% (four lanes) | 96.7% and 95.0%; both hand-made mutants of `idle` caught |
+| ECO: cells added, removed, moved; nets routed again | 350, 0, 0; 600 | (none) | 311, 0, 0; 525 | (none) | (none) | 0, 0, 0, and 0 resized; 55 (goals 0, 0, 0, 0; 60) |
+| Ports, pins, pin order, outline against the level's start | unchanged | (none) | unchanged, with clock tree, placement, M8 and M9 | unchanged against release 1.0's outline | (none) | unchanged against the base, with clock tree, placement, base layers, M8, V8 and M9 |
+| Spare cells | about 35 islands of about 20 cells (plan) | (none) | (none) | (none) | 672 in 32 islands | 20 used on 9 islands, 652 free |
+| Masks changed by the ECO | fewer is better | (none) | (none) | (none) | (none) | 12: M2 to M7 and V1 to V6 |
 
 The hand-off views of every level agree with each other: every pin of the
 abstract matches the DEF and the port table, and each of the six timing models
-matches static timing of the netlist and SPEF within 3 ps. The release 1.1 ECO level's and
-the grade's abstracts keep release 1.0's pins (`make eco-check-views`, `make
-grade-check-views`). The release 1.4 base's views and the metal-only ECO's pass
-their check too, and the ECO's abstract keeps the base's pins (`make
-four-lane-check-views`, `make metal-eco-check-views`). The grade's models now time two inputs of a gate on one
-net one by one, as static timing does, which closed the one arc of `out_ready`
-that failed in release 1.2 (`runs/13_grade_views.rst`).
+matches static timing of the netlist and SPEF within 3 ps, with every level's
+models timing two inputs of a gate on one net one by one, as static timing
+does. The release 1.1 ECO level's and the grade's abstracts keep release 1.0's
+pins (`make eco-check-views`, `make grade-check-views`), and the metal-only
+ECO's abstract keeps the base's (`make metal-eco-check-views`).
 
 ## Status
 
-Release 1.4 is commit 16f9e16, signed off by run 21 for all five levels,
-each with its flush, reset check, target checks and other checks, and with
-the views of every level passing their check. It is the first release run of
-the order that commit 2424e72 gave `make signoff`, with the four four-lane
-sign-off runs one at a time after every level's checks and views; that part
-ran through as planned. The run did not go through unaided: the release 1.1
-ECO level's shift run, beside its functional run and the metal-only ECO's
-checks, took the machine's memory with them, and the kernel stopped it without
-a verdict. One `make` call in the same clone at the same commit and flags made
-it again, and it passed before its pair's functional run ended, so `make
-signoff`'s own level rules passed for all five levels. A three-lane pair at
-seven cores each comes near the machine's 48 GB by itself (44.0 GB for the
-grade's pair). Commit b2ef585 makes `make signoff` run a run that the kernel
-stops once more by itself, alone; that has not run in a release run.
+Every level now carries the port reset mend (commit facaa8e): `in_ready` and
+`out_valid` take the synchronized core reset directly, so no handshake
+completes at the fourth `clk` edge after `rst_n` falls while the intake or the
+output assembler is in reset. All five levels were laid out again from the
+mended RTL, each once, and run 23 signed off all ten variants with their
+flush, reset check, target checks, other checks and views. The release 1.1
+ECO and the metal-only ECO ran again with their own stages on the new bases,
+so no ECO script or patch went out of use. The release 1.1 ECO's repair stage
+now keeps release 1.0's cells locked through the setup repair (commit
+309e1c1), and every level's timing models time two inputs of a gate on one net
+one by one (commit fcc3e54).
 
-Release 1.4 was first signed off at commit 8cfa44c by run 20, whose
-derivative's functional run was made again by hand in the same way. Commit
-16f9e16 adds to it the moves of the tools' own options behind `tools/` (the
-global-route stage's output byte for byte equal to before, for release 1.0,
-the grade and the derivative), the mended `make signoff` and records, and
-every final DEF of run 21 equals run 20's.
+The release run of the mended levels has not been made: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, whose record check compares every
+main figure with the rows that run 23 wrote. Until it passes, the mended
+levels are signed off but not released.
 
-Release 1.3 is commit 0b85588 (run 15). Releases 1.0 (commit fef3623), 1.1
-(commit a4fd3c1) and 1.2 (commit c135dc7) still build from this repository,
-and `make release-compare` finds their final DEFs, and the derivative's
-floorplan, byte for byte equal to release 1.3's after the changes of release
-1.4.
-
-The commits after 16f9e16 change no result of `make signoff`: the
-equivalence miss of the metal-only ECO (`runs/22_equivalence_miss.rst`), the
-rerun of a stopped sign-off run (commit b2ef585), and records.
+Releases 1.0 (commit fef3623), 1.1 (commit a4fd3c1), 1.2 (commit c135dc7),
+1.3 (commit 0b85588) and 1.4 (commit 16f9e16, release run 21) all complete a
+handshake at the fourth `clk` edge after `rst_n` falls, on both ports. `make
+release-compare`, which built release 1.3 and found release 1.4's three-lane
+final DEFs and the derivative's floorplan equal to it, held at commit 16f9e16;
+the mend changes every level, so at later commits those files differ.
 
 Closed:
 
@@ -133,8 +113,9 @@ Closed:
 - RTL of every unit at full size, with three lanes: the first synthesis with
   four lanes gave 63,317 cells, and three lanes are nearest the 50,000-cell
   estimate (`doc/specification.rst`, Size). RTL freeze: commit 1340ba7; the
-  only change since removed the unreachable third byte-out of the MQ coder
-  (review row R11, commit 8ca1393). Later releases change the RTL by patches
+  changes since removed the unreachable third byte-out of the MQ coder
+  (review row R11, commit 8ca1393) and gave the two port registers the
+  synchronized core reset (commit facaa8e). Later releases change the RTL by patches
   in `eco/`, `grade/`, `four_lane/` and `metal_eco/`, each applied to a copy
   in the build folder.
 - Testbench of twelve runs on the RTL and both netlists of each level,
@@ -150,12 +131,12 @@ Closed:
   four-lane derivative (`four_lane/`, `runs/14_four_lane.rst`).
 - The grade's ring latency bounds and four-state reset check at its own
   1.000 ns, on its RTL and final netlist (`runs/16_grade_own_period.rst`).
-- Release 1.4's spare cells (`runs/17_spare_base.rst`): 693 spares in 33
-  islands, made by a flow stage of the derivative alone, counted by island and
+- Release 1.4's spare cells (`runs/17_spare_base.rst`): 672 spares in 32
+  islands in run 23, made by a flow stage of the derivative alone, counted by island and
   kind on the final DEF, with the derivative's setup repair held to failing
   paths so that timing stays near release 1.3's.
 - Release 1.4's metal-only ECO (`metal_eco/`, `runs/18_metal_eco.rst`):
-  `STATUS.idle` and `ID` revision 0x02 from 20 spares and 56 nets, with no
+  `STATUS.idle` and `ID` revision 0x02 from 20 spares and 55 nets in run 23, with no
   cell added, removed, moved or resized, every other wire held, the clock
   nets' wires equal to the base's, equivalence with the patched RTL, its bench
   patch with both hand-made mutants caught, and its own sign-off
@@ -165,6 +146,11 @@ Closed:
 - Release 1.4's release run (`runs/21_release.rst`): all five levels and ten
   sign-off variants SIGNOFF PASS from one clone of commit 16f9e16, with every
   level's checks, views and view check, and the four-lane runs one at a time.
+- The port reset mend in every level (`runs/23_port_reset.rst`): the bench's
+  `core_reset` run checks `in_ready` and `out_valid` at 0 from the third `clk`
+  edge after `rst_n` falls, fails on the RTL before the mend and passes with
+  it; every level laid out once from the mended RTL, all ten variants SIGNOFF
+  PASS with `--record`, every level's checks and views passing.
 - The tools' own options (the simulator's cache and threads, the equivalence
   reference's options, the router's few-cells repair) are reached only through
   `tools/` (commits c108df0 and 708c5af).
@@ -180,16 +166,26 @@ Closed:
 
 Open:
 
+- The release run of the mended levels (see Status), with the release bars
+  and the record check, is still to be made.
+- The sign-off configurations' bump feed points were written from the
+  outlines before the mend: on the new final DEFs `scripts/flow_bumps.py`
+  puts the same points on the same straps 0.135 um lower, since the bump grid
+  is centred on a die 0.27 um lower. Run 23 judged the drop with the committed
+  points. Renewing them changes every configuration, and so every sign-off
+  run, and is left to the release run; the configurations' comments still
+  give the earlier die sizes.
 - Release 1.4's release runs 20 and 21 each needed one sign-off run made
-  again by hand after the kernel had stopped it for memory (see Status). The
-  rerun that commit b2ef585 adds to `make signoff` has not run in a release
-  run, and costs a run's time (about 40 to 50 minutes) when it is needed.
+  again by hand after the kernel had stopped it for memory. Run 23 on this
+  machine stopped none and peaked at 46.1 GB of 47; the rerun that commit
+  b2ef585 adds to `make signoff` has still not been needed in a run, and costs
+  a run's time (about 20 minutes here) when it is.
 - The ECO changes 12 masks (M2 to M7 and V1 to V6), not only the two metal
-  and two via layers of its new wires: the old wires of the 12 source nets
-  that gain a load also ran on M4 to M7, and the router removed them when it
-  rerouted those nets low. Keeping the old wires and routing only a branch to
+  and two via layers of its new wires: the old wires of source nets that gain
+  a load also ran on M4 to M7, and the router removed them when it rerouted
+  those nets low. Keeping the old wires and routing only a branch to
   each new load left violations or used M4 to M6 in four trials.
-- The ECO changes 56 nets against the plan's 30, within its goal of 60,
+- The ECO changes 55 nets against the plan's 30, within its goal of 60,
   because a block is seen in four places on its way to a lane.
 - The ECO bench checks `idle` only where a run reads `STATUS`: the runs
   `dense`, both `backpressure` runs and `shift` read none. Its aimed reads
@@ -210,7 +206,8 @@ Open:
   the derivative has the twelve.
 - The derivative's output assembler stands in the middle channel near the
   centre, not at the east span that the plan gave it, because the placer put
-  it where the 12 segment buses meet; its port paths keep +170 ps.
+  it where the 12 segment buses meet; its port paths kept +170 ps in run 15,
+  and neither was measured again on run 23's layout.
 - Coverage and mutants of the derivative's four-lane RTL run in its sign-off,
   not in CI, as the grade's do.
 - Release 1.1's chains are no longer within one flop of each other: group 3's
@@ -218,8 +215,8 @@ Open:
   which costs 2.3% of shift time (`doc/specification.rst`). The grade evens
   them out again.
 - The grade's MRP engines spread towards the centre band rather than standing
-  beside their lane's macros. Timing was met there, so no placement guide was
-  added.
+  beside their lane's macros (run 11). Timing was met there, so no placement
+  guide was added.
 
 ## Tools
 
@@ -271,7 +268,7 @@ machine's `signoff` command, which is the project's sign-off.
 | `make four-lane-handoff`, `make four-lane-check-views` | the derivative's hand-off views and their check, with the abstract's pins held to its own final DEF |
 | `make four-lane-bench-probes`, `make four-lane-mutant-check` | the derivative's probe build, which counts both scaled queue cases in every lane, and its hand-made mutants, each of which must fail the bench |
 | `make four-lane-check-spares`, `make four-lane-check-spares-miss` | the spare count by island and kind on the derivative's final DEF, and the same count on a copy without one spare, which must fail |
-| `make release-compare` | builds release 1.3 from commit 0b85588 in `build/release_compare/` and compares the three-lane levels' final DEFs and the derivative's floorplan byte for byte with this build's |
+| `make release-compare` | builds release 1.3 from commit 0b85588 in `build/release_compare/` and compares the three-lane levels' final DEFs and the derivative's floorplan byte for byte with this build's; it passes at commit 16f9e16 and fails at later commits, whose port reset mend changes every level |
 | `make metal-eco` | the metal-only ECO on the derivative's final database: patched sources and their synthesis, the logic, routing, splice and final stages, GDS and clock report, in `build/crux_ebc_4lane_eco1/` |
 | `make metal-eco-equivalence`, `make metal-eco-compare-wires`, `make metal-eco-gds-diff`, `make metal-eco-paths` | the logic stage's netlist proved equal to the patched RTL; every net's wires against the base's; the GDS layers that differ from the base's; the worst paths of the new path classes on the base and the ECO |
 | `make metal-eco-bench-probes`, `make metal-eco-mutant-check`, `make metal-eco-bench-miss`, `make metal-eco-reset-xcheck` | the ECO's probe build, its hand-made mutants, its bench on the derivative's RTL (which must fail), and the reset check with `idle` |
