@@ -186,3 +186,7 @@ compares every main figure with the rows that this run wrote. ``make
 release-compare`` was not run: the mend changes every level, so release 1.0's,
 1.1's and the grade's final DEFs and the derivative's floorplan no longer equal
 release 1.3's.
+
+CI (``bash .ci/run`` on a clean clone of commit 53aeffb with an empty
+``HOME``, with nothing else running) passed, 29 of 29 steps in 423 s, against
+867 s in run 21 on the earlier machine.
