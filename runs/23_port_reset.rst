@@ -183,9 +183,20 @@ After the run
 The release run of the mended levels (``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone) is still to be made; it
 compares every main figure with the rows that this run wrote. ``make
-release-compare`` was not run: the mend changes every level, so release 1.0's,
-1.1's and the grade's final DEFs and the derivative's floorplan no longer equal
-release 1.3's.
+release-compare``, run after the run (20:56 to 21:06), built release 1.3 from
+commit 0b85588 and found, as the mend must make it, every compared file
+different::
+
+  compare_release: build/layout/12_final.def different (30e315a300b402dc here, 6f19a838cf276713 at 0b85588), expected equal
+  compare_release: build/crux_ebc_eco1/layout/final.def different (d7ea722164fadcb6 here, 9e4a6d0704f649c9 at 0b85588), expected equal
+  compare_release: build/crux_ebc_1ghz/layout/12_final.def different (3864b5b7af54510b here, bc9f4d080bcd11fa at 0b85588), expected equal
+  compare_release: build/crux_ebc_4lane/layout/1_floorplan.def different (0d6c1e7fc5f03e3c here, 60752227cd43977d at 0b85588), expected equal
+  compare_release: build/crux_ebc_4lane/layout/2_grid.def different (915ec625a2643703 here, de5f5dad383daf1d at 0b85588), expected equal
+  compare_release: build/crux_ebc_4lane/layout/12_final.def different (2c204257de30e7c1 here, 26f7dd292715aa98 at 0b85588), expected different
+  compare_release: FAIL
+
+The target states what release 1.4 had to leave as it was, and stays as it
+stood at commit 16f9e16, where it passed.
 
 CI (``bash .ci/run`` on a clean clone of commit 53aeffb with an empty
 ``HOME``, with nothing else running) passed, 29 of 29 steps in 423 s, against

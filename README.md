@@ -100,7 +100,8 @@ Releases 1.0 (commit fef3623), 1.1 (commit a4fd3c1), 1.2 (commit c135dc7),
 handshake at the fourth `clk` edge after `rst_n` falls, on both ports. `make
 release-compare`, which built release 1.3 and found release 1.4's three-lane
 final DEFs and the derivative's floorplan equal to it, held at commit 16f9e16;
-the mend changes every level, so at later commits those files differ.
+the mend changes every level, and after run 23 it fails with every compared
+file different, as it must.
 
 Closed:
 
