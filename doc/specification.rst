@@ -932,7 +932,7 @@ form a row flush with its outer edge (north for lanes 0 and 1, south for lanes
 face the lane's context formation and never turned by 90 degrees. Each row is
 56.8 um long with the 5 um clearances, so the macro-free centre band is 113.6
 um wide and carries the feedthrough from north to south. The west and east
-pins lie on the open span of 53.9 um between each edge's two macro rows, in
+pins lie on the open span of 54.0 um between each edge's two macro rows, in
 the interface's order.
 
 The floorplan is release 1.0's script, which already places a fourth row in
