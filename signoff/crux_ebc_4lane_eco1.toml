@@ -26,9 +26,9 @@ mode = "$variant"
 workload = "test=$run"
 from_ns = "$window_from"
 to_ns = "$window_to"
-# 7 VDD and 8 VSS bumps on a 50 um pitch over a die of 229.014 x 144.450 um
-sources.VDD = [["M9", 24.480, 64.225], ["M9", 24.480, 72.225], ["M9", 24.480, 80.225], ["M9", 18.080, 64.225], ["M9", 18.080, 72.225], ["M9", 18.080, 80.225], ["M9", 11.680, 64.225], ["M9", 11.680, 72.225], ["M9", 11.680, 80.225], ["M9", 5.280, 64.225], ["M9", 5.280, 72.225], ["M9", 5.280, 80.225], ["M9", 69.280, 14.225], ["M9", 69.280, 22.225], ["M9", 69.280, 30.225], ["M9", 62.880, 14.225], ["M9", 62.880, 22.225], ["M9", 62.880, 30.225], ["M9", 56.480, 14.225], ["M9", 56.480, 22.225], ["M9", 56.480, 30.225], ["M9", 69.280, 114.225], ["M9", 69.280, 122.225], ["M9", 69.280, 130.225], ["M9", 62.880, 114.225], ["M9", 62.880, 122.225], ["M9", 62.880, 130.225], ["M9", 56.480, 114.225], ["M9", 56.480, 122.225], ["M9", 56.480, 130.225], ["M9", 120.480, 64.225], ["M9", 120.480, 72.225], ["M9", 120.480, 80.225], ["M9", 114.080, 64.225], ["M9", 114.080, 72.225], ["M9", 114.080, 80.225], ["M9", 107.680, 64.225], ["M9", 107.680, 72.225], ["M9", 107.680, 80.225], ["M9", 171.680, 14.225], ["M9", 171.680, 22.225], ["M9", 171.680, 30.225], ["M9", 165.280, 14.225], ["M9", 165.280, 22.225], ["M9", 165.280, 30.225], ["M9", 158.880, 14.225], ["M9", 158.880, 22.225], ["M9", 158.880, 30.225], ["M9", 171.680, 114.225], ["M9", 171.680, 122.225], ["M9", 171.680, 130.225], ["M9", 165.280, 114.225], ["M9", 165.280, 122.225], ["M9", 165.280, 130.225], ["M9", 158.880, 114.225], ["M9", 158.880, 122.225], ["M9", 158.880, 130.225], ["M9", 222.880, 64.225], ["M9", 222.880, 72.225], ["M9", 222.880, 80.225], ["M9", 216.480, 64.225], ["M9", 216.480, 72.225], ["M9", 216.480, 80.225], ["M9", 210.080, 64.225], ["M9", 210.080, 72.225], ["M9", 210.080, 80.225]]
-sources.VSS = [["M9", 21.280, 14.225], ["M9", 21.280, 22.225], ["M9", 21.280, 30.225], ["M9", 14.880, 14.225], ["M9", 14.880, 22.225], ["M9", 14.880, 30.225], ["M9", 8.480, 14.225], ["M9", 8.480, 22.225], ["M9", 8.480, 30.225], ["M9", 21.280, 114.225], ["M9", 21.280, 122.225], ["M9", 21.280, 130.225], ["M9", 14.880, 114.225], ["M9", 14.880, 122.225], ["M9", 14.880, 130.225], ["M9", 8.480, 114.225], ["M9", 8.480, 122.225], ["M9", 8.480, 130.225], ["M9", 72.480, 64.225], ["M9", 72.480, 72.225], ["M9", 72.480, 80.225], ["M9", 66.080, 64.225], ["M9", 66.080, 72.225], ["M9", 66.080, 80.225], ["M9", 59.680, 64.225], ["M9", 59.680, 72.225], ["M9", 59.680, 80.225], ["M9", 123.680, 14.225], ["M9", 123.680, 22.225], ["M9", 123.680, 30.225], ["M9", 117.280, 14.225], ["M9", 117.280, 22.225], ["M9", 117.280, 30.225], ["M9", 110.880, 14.225], ["M9", 110.880, 22.225], ["M9", 110.880, 30.225], ["M9", 104.480, 14.225], ["M9", 104.480, 22.225], ["M9", 104.480, 30.225], ["M9", 123.680, 114.225], ["M9", 123.680, 122.225], ["M9", 123.680, 130.225], ["M9", 117.280, 114.225], ["M9", 117.280, 122.225], ["M9", 117.280, 130.225], ["M9", 110.880, 114.225], ["M9", 110.880, 122.225], ["M9", 110.880, 130.225], ["M9", 104.480, 114.225], ["M9", 104.480, 122.225], ["M9", 104.480, 130.225], ["M9", 174.880, 64.225], ["M9", 174.880, 72.225], ["M9", 174.880, 80.225], ["M9", 168.480, 64.225], ["M9", 168.480, 72.225], ["M9", 168.480, 80.225], ["M9", 162.080, 64.225], ["M9", 162.080, 72.225], ["M9", 162.080, 80.225], ["M9", 155.680, 64.225], ["M9", 155.680, 72.225], ["M9", 155.680, 80.225], ["M9", 219.680, 14.225], ["M9", 219.680, 22.225], ["M9", 219.680, 30.225], ["M9", 213.280, 14.225], ["M9", 213.280, 22.225], ["M9", 213.280, 30.225], ["M9", 206.880, 14.225], ["M9", 206.880, 22.225], ["M9", 206.880, 30.225], ["M9", 219.680, 114.225], ["M9", 219.680, 122.225], ["M9", 219.680, 130.225], ["M9", 213.280, 114.225], ["M9", 213.280, 122.225], ["M9", 213.280, 130.225], ["M9", 206.880, 114.225], ["M9", 206.880, 122.225], ["M9", 206.880, 130.225]]
+# 7 VDD and 8 VSS bumps on a 50 um pitch over a die of 229.392 x 144.180 um
+sources.VDD = [["M9", 24.480, 64.090], ["M9", 24.480, 72.090], ["M9", 24.480, 80.090], ["M9", 18.080, 64.090], ["M9", 18.080, 72.090], ["M9", 18.080, 80.090], ["M9", 11.680, 64.090], ["M9", 11.680, 72.090], ["M9", 11.680, 80.090], ["M9", 5.280, 64.090], ["M9", 5.280, 72.090], ["M9", 5.280, 80.090], ["M9", 69.280, 14.090], ["M9", 69.280, 22.090], ["M9", 69.280, 30.090], ["M9", 62.880, 14.090], ["M9", 62.880, 22.090], ["M9", 62.880, 30.090], ["M9", 56.480, 14.090], ["M9", 56.480, 22.090], ["M9", 56.480, 30.090], ["M9", 69.280, 114.090], ["M9", 69.280, 122.090], ["M9", 69.280, 130.090], ["M9", 62.880, 114.090], ["M9", 62.880, 122.090], ["M9", 62.880, 130.090], ["M9", 56.480, 114.090], ["M9", 56.480, 122.090], ["M9", 56.480, 130.090], ["M9", 120.480, 64.090], ["M9", 120.480, 72.090], ["M9", 120.480, 80.090], ["M9", 114.080, 64.090], ["M9", 114.080, 72.090], ["M9", 114.080, 80.090], ["M9", 107.680, 64.090], ["M9", 107.680, 72.090], ["M9", 107.680, 80.090], ["M9", 171.680, 14.090], ["M9", 171.680, 22.090], ["M9", 171.680, 30.090], ["M9", 165.280, 14.090], ["M9", 165.280, 22.090], ["M9", 165.280, 30.090], ["M9", 158.880, 14.090], ["M9", 158.880, 22.090], ["M9", 158.880, 30.090], ["M9", 171.680, 114.090], ["M9", 171.680, 122.090], ["M9", 171.680, 130.090], ["M9", 165.280, 114.090], ["M9", 165.280, 122.090], ["M9", 165.280, 130.090], ["M9", 158.880, 114.090], ["M9", 158.880, 122.090], ["M9", 158.880, 130.090], ["M9", 222.880, 64.090], ["M9", 222.880, 72.090], ["M9", 222.880, 80.090], ["M9", 216.480, 64.090], ["M9", 216.480, 72.090], ["M9", 216.480, 80.090], ["M9", 210.080, 64.090], ["M9", 210.080, 72.090], ["M9", 210.080, 80.090]]
+sources.VSS = [["M9", 21.280, 14.090], ["M9", 21.280, 22.090], ["M9", 21.280, 30.090], ["M9", 14.880, 14.090], ["M9", 14.880, 22.090], ["M9", 14.880, 30.090], ["M9", 8.480, 14.090], ["M9", 8.480, 22.090], ["M9", 8.480, 30.090], ["M9", 21.280, 114.090], ["M9", 21.280, 122.090], ["M9", 21.280, 130.090], ["M9", 14.880, 114.090], ["M9", 14.880, 122.090], ["M9", 14.880, 130.090], ["M9", 8.480, 114.090], ["M9", 8.480, 122.090], ["M9", 8.480, 130.090], ["M9", 72.480, 64.090], ["M9", 72.480, 72.090], ["M9", 72.480, 80.090], ["M9", 66.080, 64.090], ["M9", 66.080, 72.090], ["M9", 66.080, 80.090], ["M9", 59.680, 64.090], ["M9", 59.680, 72.090], ["M9", 59.680, 80.090], ["M9", 123.680, 14.090], ["M9", 123.680, 22.090], ["M9", 123.680, 30.090], ["M9", 117.280, 14.090], ["M9", 117.280, 22.090], ["M9", 117.280, 30.090], ["M9", 110.880, 14.090], ["M9", 110.880, 22.090], ["M9", 110.880, 30.090], ["M9", 104.480, 14.090], ["M9", 104.480, 22.090], ["M9", 104.480, 30.090], ["M9", 123.680, 114.090], ["M9", 123.680, 122.090], ["M9", 123.680, 130.090], ["M9", 117.280, 114.090], ["M9", 117.280, 122.090], ["M9", 117.280, 130.090], ["M9", 110.880, 114.090], ["M9", 110.880, 122.090], ["M9", 110.880, 130.090], ["M9", 104.480, 114.090], ["M9", 104.480, 122.090], ["M9", 104.480, 130.090], ["M9", 174.880, 64.090], ["M9", 174.880, 72.090], ["M9", 174.880, 80.090], ["M9", 168.480, 64.090], ["M9", 168.480, 72.090], ["M9", 168.480, 80.090], ["M9", 162.080, 64.090], ["M9", 162.080, 72.090], ["M9", 162.080, 80.090], ["M9", 155.680, 64.090], ["M9", 155.680, 72.090], ["M9", 155.680, 80.090], ["M9", 219.680, 14.090], ["M9", 219.680, 22.090], ["M9", 219.680, 30.090], ["M9", 213.280, 14.090], ["M9", 213.280, 22.090], ["M9", 213.280, 30.090], ["M9", 206.880, 14.090], ["M9", 206.880, 22.090], ["M9", 206.880, 30.090], ["M9", 219.680, 114.090], ["M9", 219.680, 122.090], ["M9", 219.680, 130.090], ["M9", 213.280, 114.090], ["M9", 213.280, 122.090], ["M9", 213.280, 130.090], ["M9", 206.880, 114.090], ["M9", 206.880, 122.090], ["M9", 206.880, 130.090]]
 
 [[mode]]
 name = "func"

@@ -26,9 +26,9 @@ mode = "$variant"
 workload = "test=$run"
 from_ns = "$window_from"
 to_ns = "$window_to"
-# 7 VDD and 8 VSS bumps on a 50 um pitch over a die of 200.502 x 126.630 um
-sources.VDD = [["M9", 5.280, 55.315], ["M9", 5.280, 63.315], ["M9", 5.280, 71.315], ["M9", 56.480, 5.315], ["M9", 56.480, 13.315], ["M9", 56.480, 21.315], ["M9", 50.080, 5.315], ["M9", 50.080, 13.315], ["M9", 50.080, 21.315], ["M9", 43.680, 5.315], ["M9", 43.680, 13.315], ["M9", 43.680, 21.315], ["M9", 56.480, 105.315], ["M9", 56.480, 113.315], ["M9", 56.480, 121.315], ["M9", 50.080, 105.315], ["M9", 50.080, 113.315], ["M9", 50.080, 121.315], ["M9", 43.680, 105.315], ["M9", 43.680, 113.315], ["M9", 43.680, 121.315], ["M9", 107.680, 55.315], ["M9", 107.680, 63.315], ["M9", 107.680, 71.315], ["M9", 101.280, 55.315], ["M9", 101.280, 63.315], ["M9", 101.280, 71.315], ["M9", 94.880, 55.315], ["M9", 94.880, 63.315], ["M9", 94.880, 71.315], ["M9", 158.880, 5.315], ["M9", 158.880, 13.315], ["M9", 158.880, 21.315], ["M9", 152.480, 5.315], ["M9", 152.480, 13.315], ["M9", 152.480, 21.315], ["M9", 146.080, 5.315], ["M9", 146.080, 13.315], ["M9", 146.080, 21.315], ["M9", 139.680, 5.315], ["M9", 139.680, 13.315], ["M9", 139.680, 21.315], ["M9", 158.880, 105.315], ["M9", 158.880, 113.315], ["M9", 158.880, 121.315], ["M9", 152.480, 105.315], ["M9", 152.480, 113.315], ["M9", 152.480, 121.315], ["M9", 146.080, 105.315], ["M9", 146.080, 113.315], ["M9", 146.080, 121.315], ["M9", 139.680, 105.315], ["M9", 139.680, 113.315], ["M9", 139.680, 121.315], ["M9", 197.280, 55.315], ["M9", 197.280, 63.315], ["M9", 197.280, 71.315], ["M9", 190.880, 55.315], ["M9", 190.880, 63.315], ["M9", 190.880, 71.315]]
-sources.VSS = [["M9", 8.480, 5.315], ["M9", 8.480, 13.315], ["M9", 8.480, 21.315], ["M9", 2.080, 5.315], ["M9", 2.080, 13.315], ["M9", 2.080, 21.315], ["M9", 8.480, 105.315], ["M9", 8.480, 113.315], ["M9", 8.480, 121.315], ["M9", 2.080, 105.315], ["M9", 2.080, 113.315], ["M9", 2.080, 121.315], ["M9", 59.680, 55.315], ["M9", 59.680, 63.315], ["M9", 59.680, 71.315], ["M9", 53.280, 55.315], ["M9", 53.280, 63.315], ["M9", 53.280, 71.315], ["M9", 46.880, 55.315], ["M9", 46.880, 63.315], ["M9", 46.880, 71.315], ["M9", 40.480, 55.315], ["M9", 40.480, 63.315], ["M9", 40.480, 71.315], ["M9", 110.880, 5.315], ["M9", 110.880, 13.315], ["M9", 110.880, 21.315], ["M9", 104.480, 5.315], ["M9", 104.480, 13.315], ["M9", 104.480, 21.315], ["M9", 98.080, 5.315], ["M9", 98.080, 13.315], ["M9", 98.080, 21.315], ["M9", 91.680, 5.315], ["M9", 91.680, 13.315], ["M9", 91.680, 21.315], ["M9", 110.880, 105.315], ["M9", 110.880, 113.315], ["M9", 110.880, 121.315], ["M9", 104.480, 105.315], ["M9", 104.480, 113.315], ["M9", 104.480, 121.315], ["M9", 98.080, 105.315], ["M9", 98.080, 113.315], ["M9", 98.080, 121.315], ["M9", 91.680, 105.315], ["M9", 91.680, 113.315], ["M9", 91.680, 121.315], ["M9", 155.680, 55.315], ["M9", 155.680, 63.315], ["M9", 155.680, 71.315], ["M9", 149.280, 55.315], ["M9", 149.280, 63.315], ["M9", 149.280, 71.315], ["M9", 142.880, 55.315], ["M9", 142.880, 63.315], ["M9", 142.880, 71.315], ["M9", 194.080, 5.315], ["M9", 194.080, 13.315], ["M9", 194.080, 21.315], ["M9", 194.080, 105.315], ["M9", 194.080, 113.315], ["M9", 194.080, 121.315]]
+# 7 VDD and 8 VSS bumps on a 50 um pitch over a die of 200.826 x 126.360 um
+sources.VDD = [["M9", 5.280, 55.180], ["M9", 5.280, 63.180], ["M9", 5.280, 71.180], ["M9", 56.480, 5.180], ["M9", 56.480, 13.180], ["M9", 56.480, 21.180], ["M9", 50.080, 5.180], ["M9", 50.080, 13.180], ["M9", 50.080, 21.180], ["M9", 43.680, 5.180], ["M9", 43.680, 13.180], ["M9", 43.680, 21.180], ["M9", 56.480, 105.180], ["M9", 56.480, 113.180], ["M9", 56.480, 121.180], ["M9", 50.080, 105.180], ["M9", 50.080, 113.180], ["M9", 50.080, 121.180], ["M9", 43.680, 105.180], ["M9", 43.680, 113.180], ["M9", 43.680, 121.180], ["M9", 107.680, 55.180], ["M9", 107.680, 63.180], ["M9", 107.680, 71.180], ["M9", 101.280, 55.180], ["M9", 101.280, 63.180], ["M9", 101.280, 71.180], ["M9", 94.880, 55.180], ["M9", 94.880, 63.180], ["M9", 94.880, 71.180], ["M9", 158.880, 5.180], ["M9", 158.880, 13.180], ["M9", 158.880, 21.180], ["M9", 152.480, 5.180], ["M9", 152.480, 13.180], ["M9", 152.480, 21.180], ["M9", 146.080, 5.180], ["M9", 146.080, 13.180], ["M9", 146.080, 21.180], ["M9", 139.680, 5.180], ["M9", 139.680, 13.180], ["M9", 139.680, 21.180], ["M9", 158.880, 105.180], ["M9", 158.880, 113.180], ["M9", 158.880, 121.180], ["M9", 152.480, 105.180], ["M9", 152.480, 113.180], ["M9", 152.480, 121.180], ["M9", 146.080, 105.180], ["M9", 146.080, 113.180], ["M9", 146.080, 121.180], ["M9", 139.680, 105.180], ["M9", 139.680, 113.180], ["M9", 139.680, 121.180], ["M9", 197.280, 55.180], ["M9", 197.280, 63.180], ["M9", 197.280, 71.180], ["M9", 190.880, 55.180], ["M9", 190.880, 63.180], ["M9", 190.880, 71.180]]
+sources.VSS = [["M9", 8.480, 5.180], ["M9", 8.480, 13.180], ["M9", 8.480, 21.180], ["M9", 2.080, 5.180], ["M9", 2.080, 13.180], ["M9", 2.080, 21.180], ["M9", 8.480, 105.180], ["M9", 8.480, 113.180], ["M9", 8.480, 121.180], ["M9", 2.080, 105.180], ["M9", 2.080, 113.180], ["M9", 2.080, 121.180], ["M9", 59.680, 55.180], ["M9", 59.680, 63.180], ["M9", 59.680, 71.180], ["M9", 53.280, 55.180], ["M9", 53.280, 63.180], ["M9", 53.280, 71.180], ["M9", 46.880, 55.180], ["M9", 46.880, 63.180], ["M9", 46.880, 71.180], ["M9", 40.480, 55.180], ["M9", 40.480, 63.180], ["M9", 40.480, 71.180], ["M9", 110.880, 5.180], ["M9", 110.880, 13.180], ["M9", 110.880, 21.180], ["M9", 104.480, 5.180], ["M9", 104.480, 13.180], ["M9", 104.480, 21.180], ["M9", 98.080, 5.180], ["M9", 98.080, 13.180], ["M9", 98.080, 21.180], ["M9", 91.680, 5.180], ["M9", 91.680, 13.180], ["M9", 91.680, 21.180], ["M9", 110.880, 105.180], ["M9", 110.880, 113.180], ["M9", 110.880, 121.180], ["M9", 104.480, 105.180], ["M9", 104.480, 113.180], ["M9", 104.480, 121.180], ["M9", 98.080, 105.180], ["M9", 98.080, 113.180], ["M9", 98.080, 121.180], ["M9", 91.680, 105.180], ["M9", 91.680, 113.180], ["M9", 91.680, 121.180], ["M9", 155.680, 55.180], ["M9", 155.680, 63.180], ["M9", 155.680, 71.180], ["M9", 149.280, 55.180], ["M9", 149.280, 63.180], ["M9", 149.280, 71.180], ["M9", 142.880, 55.180], ["M9", 142.880, 63.180], ["M9", 142.880, 71.180], ["M9", 194.080, 5.180], ["M9", 194.080, 13.180], ["M9", 194.080, 21.180], ["M9", 194.080, 105.180], ["M9", 194.080, 113.180], ["M9", 194.080, 121.180]]
 
 [[mode]]
 name = "func"
