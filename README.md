@@ -81,19 +81,20 @@ ECO's abstract keeps the base's (`make metal-eco-check-views`).
 Every level now carries the port reset mend (commit facaa8e): `in_ready` and
 `out_valid` take the synchronized core reset directly, so no handshake
 completes at the fourth `clk` edge after `rst_n` falls while the intake or the
-output assembler is in reset. All five levels were laid out again from the
-mended RTL, each once, and run 23 signed off all ten variants with their
-flush, reset check, target checks, other checks and views. The release 1.1
-ECO and the metal-only ECO ran again with their own stages on the new bases,
-so no ECO script or patch went out of use. The release 1.1 ECO's repair stage
-now keeps release 1.0's cells locked through the setup repair (commit
-309e1c1), and every level's timing models time two inputs of a gate on one net
-one by one (commit fcc3e54).
+output assembler is in reset. The release 1.1 ECO's repair stage keeps
+release 1.0's cells locked through the setup repair (commit 309e1c1), and
+every level's timing models time two inputs of a gate on one net one by one
+(commit fcc3e54). Each level's sign-off configuration takes its supply feed
+points from its own final DEF (`scripts/flow_bumps.py`), and the release 1.1
+ECO and the metal-only ECO run with their own stages on the new bases, so no
+ECO script or patch is out of use.
 
-The release run of the mended levels has not been made: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, whose record check compares every
-main figure with the rows that run 23 wrote. Until it passes, the mended
-levels are signed off but not released.
+The mended levels are not signed off. Run 23 gave SIGNOFF PASS in all ten
+variants, but only after the release 1.1 ECO level's stages and sign-off and
+two levels' views were made again by separate calls, and with the feed points
+of the outlines before the mend. Sign-off needs one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout that passes every level; the
+table above gives run 23's figures until then.
 
 Releases 1.0 (commit fef3623), 1.1 (commit a4fd3c1), 1.2 (commit c135dc7),
 1.3 (commit 0b85588) and 1.4 (commit 16f9e16, release run 21) all complete a
@@ -167,15 +168,9 @@ Closed:
 
 Open:
 
-- The release run of the mended levels (see Status), with the release bars
-  and the record check, is still to be made.
-- The sign-off configurations' bump feed points were written from the
-  outlines before the mend: on the new final DEFs `scripts/flow_bumps.py`
-  puts the same points on the same straps 0.135 um lower, since the bump grid
-  is centred on a die 0.27 um lower. Run 23 judged the drop with the committed
-  points. Renewing them changes every configuration, and so every sign-off
-  run, and is left to the release run; the configurations' comments still
-  give the earlier die sizes.
+- The mended levels are not signed off (see Status): no single `make
+  signoff` from a clean checkout has passed every level with the release
+  bars.
 - Release 1.4's release runs 20 and 21 each needed one sign-off run made
   again by hand after the kernel had stopped it for memory. Run 23 on this
   machine stopped none and peaked at 46.1 GB of 47; the rerun that commit
