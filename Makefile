@@ -453,6 +453,10 @@ export ECO_LAYOUT_DIR
 # The scan stitch writes release 1.0's chain list.
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_scan_stitch.odb ;
 
+# The final stage writes release 1.0's final DEF beside its database; the ECO's repair
+# stage reads it (the cells it keeps locked), and in an empty build it exists only then.
+$(LAYOUT_DIR)/12_final.def: $(LAYOUT_DIR)/12_final.odb ;
+
 # Written anew on every call, after the patched synthesis is brought up to date; the logic
 # stage runs again only if its content changes.
 $(ECO_LAYOUT_DIR)/cones.tcl: eco-synth $(SYNTH_NETLIST) eco/cones.py
