@@ -20,3 +20,5 @@ date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,notes
 2026-12-21,8cfa44c (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 20: release run of make signoff with --release for all five levels from one clean clone; SIGNOFF PASS for crux_ebc-func and -shift (28 passed each; lock not applicable, passed alone afterwards), crux_ebc_eco1-func and -shift (29; the same), crux_ebc_1ghz-func and -shift (30), crux_ebc_4lane-func and -shift (29) and crux_ebc_4lane_eco1-func and -shift (30), record included; the derivative's functional run was stopped by the kernel for memory when both four-lane runs started together (47.9 GB) and was made again by hand in the same clone; final DEFs equal to the working build's; flush, reset check, targets and every level's other checks pass; views of every level pass; figures above are the base with spares"
 2026-12-22,16f9e16 (clean clone; release 1.4),signoff,+77.0,0,+14.6,0,0,12119.7,"run 21: release run of make signoff with --release for all five levels from one clean clone, the four-lane runs one at a time; SIGNOFF PASS for all ten variants (crux_ebc 29 each, crux_ebc_eco1 30, crux_ebc_1ghz 30, crux_ebc_4lane 29, crux_ebc_4lane_eco1 30), record included; the kernel stopped crux_ebc_eco1-shift for memory at 00:02 (48.0 GB) and one make call in the same clone made it again; every report figure equal to run 20's; final DEFs equal to the working build's; 23:01 to 04:07, make exit 0; figures above are the base with spares"
 2026-12-22,7858d62 (working build; port reset mend; release 1.1 ECO and views made again after 309e1c1 and fcc3e54),signoff,+47.9,0,+16.1,0,0,9302.3,"run 23: every level laid out again from the mended RTL (commit facaa8e) in an empty working build; make signoff with --record: SIGNOFF PASS for crux_ebc (28 each), crux_ebc_eco1 (29 each, made again after its repair stage moved one cell of release 1.0), crux_ebc_1ghz (29), crux_ebc_4lane (28) and crux_ebc_4lane_eco1 (29); flush, reset check, targets and other checks pass; views of every level pass (1.0 and 1.1 made again with the model hook); record renewed, release bars not applied; figures above are release 1.0's"
+2026-12-22,6b39439 (clean clone; release run of the mended levels; first attempt),signoff,+47.9,0,+16.1,0,0,9302.3,"run 24, first attempt: make signoff with --release from a clean clone stopped at the release 1.1 ECO level with 'No rule to make target build/layout/12_final.def' (a prerequisite that commit 309e1c1 added and that only an existing build held); release 1.0's pair SIGNOFF PASS (29 each), its flush, reset check, 6 of 6 targets and views passed; the grade's and four-lane levels' sign-off runs never started; make exit 2; figures above are release 1.0's"
+2026-12-22,205aa07 (clean clone; release run of the mended levels),signoff,+47.9,0,+16.1,0,0,9302.3,"run 24: release run of make signoff with --release for all five levels from one clean clone in one make call, with the feed points written from each level's final DEF; SIGNOFF PASS for crux_ebc (29 each), crux_ebc_eco1 (30), crux_ebc_1ghz (30), crux_ebc_4lane (29) and crux_ebc_4lane_eco1 (30), record included; flush, reset check, targets, other checks and views of every level pass; final DEFs byte for byte run 23's, every report figure equal to run 23's but the drop (derivative VDD 1.65% functional against 1.61%); 22:37 to 01:32, make exit 0; figures above are release 1.0's"
