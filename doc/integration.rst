@@ -10,7 +10,11 @@ Release 1.1 is release 1.0's routed block with one register more,
 clock roots and port budgets are release 1.0's, so a parent built on release
 1.0's views needs only the new views. Figures come from run 23
 (``runs/23_port_reset.rst``), the sign-off of every level laid out again with
-the port reset mend, and describe release 1.1 unless they name release 1.0. Release 1.2
+the port reset mend, and describe release 1.1 unless they name release 1.0.
+The static drops and their maps come from run 24 (``runs/24_release.rst``),
+the release run of the mended levels, whose final DEFs are byte for byte run
+23's and whose drop is judged at feed points written from those DEFs; every
+other figure of its sign-off reports equals run 23's. Release 1.2
 adds a 1 GHz grade in the same outline and pins, release 1.3 a four-lane
 derivative in an outline of its own, and release 1.4 spare cells in that
 derivative and a metal-only ECO on it, each described in its own section
@@ -333,13 +337,13 @@ at the workload's own power, which is the same limit.
 .. list-table::
    :header-rows: 1
 
-   * - Workload (run 23)
+   * - Workload (run 24)
      - Power (mW): total, SRAMs, cells
      - VDD drop, worst place
      - VSS drop, worst place
    * - functional peak, 850 MHz, bench run ``dense``
      - 61.0, 45.2, 15.8
-     - 1.23% (8.6 mV), lane 0 SRAM of bank 0
+     - 1.24% (8.7 mV), lane 0 SRAM of bank 0
      - 1.47% (10.3 mV), lane 2 plane file
    * - scan shift, 200 MHz, random fill
      - 35.9, 24.1, 11.8
@@ -347,8 +351,8 @@ at the workload's own power, which is the same limit.
      - 0.73% (5.1 mV), lane 2 plane file
 
 The ECO's 311 cells add 0.07 mW to the functional peak and 0.1 mW to shift
-against release 1.0 (60.9 and 35.8 mW in run 23), and leave the drop within
-0.01 points.
+against release 1.0 (60.9 and 35.8 mW), and leave the drop within 0.01
+points.
 
 The SRAM power is an estimate on both counts: each SRAM's own Liberty view
 (28.7 mW for the nine in the functional peak, 7.6 mW in shift) and the specification's 2.0 mW
@@ -363,12 +367,12 @@ the rail's bumps, the feed points of sign-off's static analysis.
 
    * - .. image:: ir_func_VDD.png
      - .. image:: ir_func_VSS.png
-   * - functional peak, VDD (run 23)
-     - functional peak, VSS (run 23)
+   * - functional peak, VDD (run 24)
+     - functional peak, VSS (run 24)
    * - .. image:: ir_shift_VDD.png
      - .. image:: ir_shift_VSS.png
-   * - scan shift, VDD (run 23)
-     - scan shift, VSS (run 23)
+   * - scan shift, VDD (run 24)
+     - scan shift, VSS (run 24)
 
 Release 1.2: the 1 GHz grade
 ----------------------------
@@ -409,8 +413,8 @@ grade's timing models. Inside the core everything is built anew: synthesis at
      - 61.0 mW
      - 71.7 mW
    * - drop in the functional peak, VDD and VSS
-     - 1.23% and 1.47%
-     - 1.44% and 1.72%
+     - 1.24% and 1.47%
+     - 1.45% and 1.72%
    * - scan shift power and drop, VDD and VSS
      - 35.9 mW, 0.74% and 0.73%
      - 38.9 mW, 0.83% and 0.80%
@@ -512,11 +516,11 @@ spans.
      - 61.0 mW
      - 80.6 mW
    * - drop in the functional peak, VDD and VSS
-     - 1.23% and 1.47%
-     - 1.61% and 1.35%
+     - 1.24% and 1.47%
+     - 1.65% and 1.35%
    * - scan shift power and drop, VDD and VSS
      - 35.9 mW, 0.74% and 0.73%
-     - 48.4 mW, 0.96% and 0.67%
+     - 48.4 mW, 0.98% and 0.67%
    * - scan chains
      - 352 to 361 flops
      - 459 and 460 flops
@@ -604,11 +608,11 @@ to the base's final DEF). Figures come from run 23.
      - 8.6 / 5.5 ps
      - 8.6 / 5.5 ps
    * - functional peak power, drop VDD and VSS
-     - 80.6 mW, 1.61% and 1.35%
-     - 80.6 mW, 1.61% and 1.35%
+     - 80.6 mW, 1.65% and 1.35%
+     - 80.6 mW, 1.65% and 1.35%
    * - scan shift power, drop VDD and VSS
-     - 48.4 mW, 0.96% and 0.67%
-     - 48.4 mW, 0.96% and 0.67%
+     - 48.4 mW, 0.98% and 0.67%
+     - 48.4 mW, 0.98% and 0.67%
 
 The ECO reroutes 55 nets on M2 and M3 only. The old wires of the source nets
 that it extends also ran on M4 to M7, and they are removed where the new

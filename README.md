@@ -20,7 +20,7 @@ alone.
 <img src="doc/layout_4lane.png" alt="Routed layout of the four-lane derivative" width="480">
 
 The routed four-lane derivative of release 1.4, 229.4 x 144.2 um, with its 32
-spare-cell islands marked as dark squares (run 23). Each lane owns a quadrant,
+spare-cell islands marked as dark squares (run 24). Each lane owns a quadrant,
 with its row of SRAMs flush with the north edge (lanes 0 and 1) or the south
 edge (lanes 2 and 3) at the outer end, and the feedthrough crosses the
 macro-free centre band from north to south. The west and east pins lie on the
@@ -29,16 +29,13 @@ are `doc/layout.png` and `doc/layout_1ghz.png`.
 
 ## Targets and results
 
-The figures come from run 23 (`runs/23_port_reset.rst`): `make signoff
-SIGNOFF_FLAGS=--record` in the working build, begun empty, on the inputs of
-commit 7858d62, which lays out every level again with the port reset mend of
-commit facaa8e, with the release 1.1 ECO level's stages and sign-off made
-again after commit 309e1c1 and release 1.0's and 1.1's views after commit
-fcc3e54. All ten sign-off variants give SIGNOFF PASS, and the run renewed
-`runs/signoff.csv`; the release bars and the record check were not applied,
-since they need a run of their own (see Status). Every level's flush, reset
-check, target checks and other checks pass, and the views of all five levels
-pass their check.
+The figures come from run 24 (`runs/24_release.rst`), the release run of the
+mended levels: `make signoff SIGNOFF_FLAGS=--release` from one clean clone of
+commit 205aa07 with an empty build folder, in one call of `make` with no run
+made again. All ten sign-off variants give SIGNOFF PASS under the release
+bars, the record check included; every level's flush, reset check, target
+checks and other checks pass, and the views of all five levels pass their
+check. Every final DEF of run 24 is byte for byte run 23's.
 
 | Target | Limit | Release 1.0 (`crux_ebc`) | Release 1.1 (`crux_ebc_eco1`) | Release 1.2 grade (`crux_ebc_1ghz`) | Release 1.4 base (`crux_ebc_4lane`) | Release 1.4 ECO (`crux_ebc_4lane_eco1`) |
 |---|---|---|---|---|---|---|
@@ -49,8 +46,8 @@ pass their check.
 | Port registers from their mean arrival | 30 ps | 17.3 ps | 17.3 ps | 16.4 ps | 11.4 ps | 11.4 ps |
 | `clk` insertion at the port registers, SS (clock report) | (none) | 263 ps | 264 ps | 280 ps | 293 ps | 293 ps |
 | SLVT share of cells | <= 25% | 1.4% (879 of 64,029) | 1.4% (920 of 64,340) | 3.1% (2,007 of 64,427) | 3.3% (2,673 of 81,702) | 3.3% (2,673 of 81,702) |
-| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.23%, VSS 1.46% (60.9 mW) | VDD 1.23%, VSS 1.47% (61.0 mW) | VDD 1.44%, VSS 1.72% (71.7 mW) | VDD 1.61%, VSS 1.35% (80.6 mW) | VDD 1.61%, VSS 1.35% (80.6 mW) |
-| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.8 mW) | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) | VDD 0.96%, VSS 0.67% (48.4 mW) | VDD 0.96%, VSS 0.67% (48.4 mW) |
+| Static drop, functional peak | 3% at 1.25 x power, so 2.4% | VDD 1.24%, VSS 1.47% (60.9 mW) | VDD 1.24%, VSS 1.47% (61.0 mW) | VDD 1.45%, VSS 1.72% (71.7 mW) | VDD 1.65%, VSS 1.35% (80.6 mW) | VDD 1.65%, VSS 1.35% (80.6 mW) |
+| Static drop, shift with random fill | 3% at 1.25 x power, so 2.4% | VDD 0.74%, VSS 0.73% (35.8 mW) | VDD 0.74%, VSS 0.73% (35.9 mW) | VDD 0.83%, VSS 0.80% (38.9 mW, SRAMs at the scaled figures) | VDD 0.98%, VSS 0.67% (48.4 mW) | VDD 0.98%, VSS 0.67% (48.4 mW) |
 | Staggered-shift flush of every chain, final netlist | passes | passes, 32 chains of 352 and 353 flops | passes, 32 chains of 352 to 361 flops | passes, 32 chains of 354 and 355 flops | passes, 32 chains of 459 and 460 flops | passes, 32 chains of 459 and 460 flops |
 | Four-state reset check, final netlist | passes | passes | passes | passes | passes | passes, with `idle` known and 1 after reset |
 | Ring latency bounds, bench at the rated period | pass | passes | passes | passes on the final netlist at 1.176 ns and at 1.000 ns | passes | passes |
@@ -86,22 +83,20 @@ release 1.0's cells locked through the setup repair (commit 309e1c1), and
 every level's timing models time two inputs of a gate on one net one by one
 (commit fcc3e54). Each level's sign-off configuration takes its supply feed
 points from its own final DEF (`scripts/flow_bumps.py`), and the release 1.1
-ECO and the metal-only ECO run with their own stages on the new bases, so no
-ECO script or patch is out of use.
+ECO and the metal-only ECO run with their own stages on the new bases.
 
-The mended levels are not signed off. Run 23 gave SIGNOFF PASS in all ten
-variants, but only after the release 1.1 ECO level's stages and sign-off and
-two levels' views were made again by separate calls, and with the feed points
-of the outlines before the mend. Sign-off needs one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout that passes every level; the
-table above gives run 23's figures until then.
+The mended levels are signed off: run 24, the release run at commit 205aa07,
+passed every level in one `make signoff` from a clean checkout. Commit 205aa07
+is the release commit of the mended levels; later commits change records and
+documents only. Every ECO script and patch runs at that commit, and none is
+out of use.
 
 Releases 1.0 (commit fef3623), 1.1 (commit a4fd3c1), 1.2 (commit c135dc7),
 1.3 (commit 0b85588) and 1.4 (commit 16f9e16, release run 21) all complete a
 handshake at the fourth `clk` edge after `rst_n` falls, on both ports. `make
 release-compare`, which built release 1.3 and found release 1.4's three-lane
 final DEFs and the derivative's floorplan equal to it, held at commit 16f9e16;
-the mend changes every level, and after run 23 it fails with every compared
+the mend changes every level, and after the mend it fails with every compared
 file different, as it must.
 
 Closed:
@@ -134,11 +129,11 @@ Closed:
 - The grade's ring latency bounds and four-state reset check at its own
   1.000 ns, on its RTL and final netlist (`runs/16_grade_own_period.rst`).
 - Release 1.4's spare cells (`runs/17_spare_base.rst`): 672 spares in 32
-  islands in run 23, made by a flow stage of the derivative alone, counted by island and
+  islands in run 24, made by a flow stage of the derivative alone, counted by island and
   kind on the final DEF, with the derivative's setup repair held to failing
   paths so that timing stays near release 1.3's.
 - Release 1.4's metal-only ECO (`metal_eco/`, `runs/18_metal_eco.rst`):
-  `STATUS.idle` and `ID` revision 0x02 from 20 spares and 55 nets in run 23, with no
+  `STATUS.idle` and `ID` revision 0x02 from 20 spares and 55 nets in run 24, with no
   cell added, removed, moved or resized, every other wire held, the clock
   nets' wires equal to the base's, equivalence with the patched RTL, its bench
   patch with both hand-made mutants caught, and its own sign-off
@@ -151,8 +146,12 @@ Closed:
 - The port reset mend in every level (`runs/23_port_reset.rst`): the bench's
   `core_reset` run checks `in_ready` and `out_valid` at 0 from the third `clk`
   edge after `rst_n` falls, fails on the RTL before the mend and passes with
-  it; every level laid out once from the mended RTL, all ten variants SIGNOFF
-  PASS with `--record`, every level's checks and views passing.
+  it.
+- The release run of the mended levels (`runs/24_release.rst`): all five
+  levels and ten sign-off variants SIGNOFF PASS with the release bars from
+  one clone of commit 205aa07, with every level's checks, views and view
+  check, and the drop judged at feed points written from each level's final
+  DEF.
 - The tools' own options (the simulator's cache and threads, the equivalence
   reference's options, the router's few-cells repair) are reached only through
   `tools/` (commits c108df0 and 708c5af).
@@ -168,12 +167,9 @@ Closed:
 
 Open:
 
-- The mended levels are not signed off (see Status): no single `make
-  signoff` from a clean checkout has passed every level with the release
-  bars.
 - Release 1.4's release runs 20 and 21 each needed one sign-off run made
-  again by hand after the kernel had stopped it for memory. Run 23 on this
-  machine stopped none and peaked at 46.1 GB of 47; the rerun that commit
+  again by hand after the kernel had stopped it for memory. Runs 23 and 24 on
+  this machine stopped none and peaked at 46.1 and 45.5 GB of 47; the rerun that commit
   b2ef585 adds to `make signoff` has still not been needed in a run, and costs
   a run's time (about 20 minutes here) when it is.
 - The ECO changes 12 masks (M2 to M7 and V1 to V6), not only the two metal
@@ -203,7 +199,7 @@ Open:
 - The derivative's output assembler stands in the middle channel near the
   centre, not at the east span that the plan gave it, because the placer put
   it where the 12 segment buses meet; its port paths kept +170 ps in run 15,
-  and neither was measured again on run 23's layout.
+  and neither was measured again on the mended layout.
 - Coverage and mutants of the derivative's four-lane RTL run in its sign-off,
   not in CI, as the grade's do.
 - Release 1.1's chains are no longer within one flop of each other: group 3's
